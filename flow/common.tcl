@@ -1,0 +1,178 @@
+# Set-up common to every layout stage of both levels
+
+set flow_dir [file dirname [file normalize [info script]]]
+set root [file dirname $flow_dir]
+set level $::env(FLOW_LEVEL)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc env_or {name fallback} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $fallback
+}
+
+set out [env_or FLOW_OUT $root/build/[string map {rrp_ ""} $level]]
+file mkdir $out
+set_thread_count [env_or FLOW_THREADS 4]
+
+source $flow_dir/$level/settings.tcl
+
+# physical views
+set macro_masters {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64}
+set slice_views [env_or SLICE_VIEWS $root/build/slice/views]
+set slice_gds [env_or SLICE_GDS $root/build/slice/final.gds]
+
+proc read_physical {} {
+    global platform macro_masters level slice_views
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    if {$level eq "rrp_top"} {
+        read_lef $slice_views/rrp_slice.lef
+    }
+}
+
+# timing views of one corner (SS, FF or TT), or of several as named corners
+proc read_timing {{corners SS}} {
+    global platform macro_masters level slice_views
+    set lib_dir $platform/lib/NLDM
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set libs {}
+        foreach vt {RVT LVT SLVT} {
+            foreach group {INVBUF AO OA SIMPLE SEQ} {
+                lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+            }
+        }
+        foreach master $macro_masters {
+            lappend libs $lib_dir/$master.lib
+        }
+        if {$level eq "rrp_top"} {
+            lappend libs $slice_views/rrp_slice_$corner.lib
+        }
+        foreach lib $libs {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}
+
+proc read_constraints {} {
+    global root level
+    read_sdc [env_or FLOW_SDC $root/constraints/$level.func.sdc]
+    source $::platform/setRC.tcl
+    # The kit estimates clock wires at 51 ohm/um, about what M2 has, while the tree is routed on M5 (19).
+    set_wire_rc -clock -layer M5
+
+    # The kit's wire values stop at M7, which leaves the top's M8 and M9 mesh without resistance for any
+    # drop analysis. These are the values of its extraction rules.
+    set_layer_rc -layer M8 -resistance 8.45e-3
+    set_layer_rc -layer M9 -resistance 8.89e-3
+}
+
+# Each stage starts from the database of the stage before it and saves its own.
+proc open_stage {name {corners SS}} {
+    global out
+    read_physical
+    read_timing $corners
+    read_db $out/$name.odb
+    read_constraints
+}
+
+# The DEF copy is for the pictures and the early sign-off run, which cannot read the database.
+proc save_stage {name} {
+    global out
+    write_db $out/$name.odb
+    write_def $out/$name.def
+}
+
+proc instances_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+# instances whose names match one of the patterns and none of the exceptions
+proc instances_named {patterns {exceptions {}}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set wanted 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set wanted 1; break }
+        }
+        foreach pattern $exceptions {
+            if {[string match $pattern $name]} { set wanted 0; break }
+        }
+        if {$wanted} { lappend found $inst }
+    }
+    return $found
+}
+
+# Keeps the instances inside the boxes ({x_low y_low x_high y_high} in microns) during placement; other cells
+# may share the boxes.
+proc hold_in_region {name boxes instances} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x_low y_low x_high y_high
+        odb::dbBox_create $region [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $instances {
+        $group addInst $inst
+    }
+    puts "$name: [llength $instances] cells in $boxes"
+}
+
+proc compare_names {a b} {
+    string compare -nocase [$a getName] [$b getName]
+}
+
+# standard cells and taps over the core less the macros, fill left out
+proc utilization {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]]} continue
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    expr {$cell_area / ($core_area - $macro_area)}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Cells that repair may not add: the kit's weak and fractional sizes, and flops without a scan twin
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL* ICG*}
+# The HB delay cells fall under the *xp* bar, but hold repair from the tree on may use them: one gives the
+# delay of three or four buffers, where the register rows at the ports leave little room. They are freed for
+# hold repair alone, since design and setup repair otherwise take them as slow buffers.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -1,0 +1,74 @@
+# rrp_slice layout settings, by stage
+
+# floorplan
+# The rows start at 64%, the specification's figure, which is a target and is not lowered to help the
+# router. A run at 55% routed better (runs/slice_route_wide.rst) but is a diagnosis, not the design.
+set target_utilization 0.64
+set tap_share 0.012
+set core_margin_x 0.432
+set core_margin_y 0.54
+set die_step_x 0.432
+set die_step_y 0.27
+
+# macros
+set data_master fakeram7_64x256
+set data_bank_pattern {bank\D*(\d+)}
+set data_low_pattern {*low*}
+set link_master fakeregfile_128x64
+set bucket_master fakeregfile_64x64
+set macro_halo 1.0
+# Stacked macros stand 4 M4 tracks apart. Abutted, the pin at a data macro's top edge lay too close to the
+# macro above, and each joint of the stacks kept three router violations.
+set macro_gap 0.192
+# The data macros' pin edges carry 520 pins each on M4, so rows keep 4.3 um off them for the pins' escape.
+set pin_side_halo 4.32
+set tap_distance 25
+# The register rows are 7 um tall. At 6 um the input register rows could not take their hold buffers at
+# FLOWS = 128 and detailed placement fell 36 sites short.
+set register_row_height 7.0
+set link_store_banks 3.0
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set route_adjustment 0.0
+set route_rounds 3
+
+# placement
+set place_density 0.72
+
+# scan: the chains of each clock, by scan_in index
+set scan_domains {clk {0 15}}
+set chain_limit 2000
+set first_stage_pattern {*sync_meta*}
+
+# clock tree
+# The slice may spread 60 ps over its registers; 15 ps of that is left to routing.
+set tree_clocks {clk}
+set tree_max_skew 45
+set tree_root BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_cluster_size 24
+set tree_cluster_diameter 40
+set memory_clock_pins {clk wclk rclk}
+set memory_clock_buffer BUFx16f_ASAP7_75t_L
+
+# timing repair
+# Hold repair aims 6 ps past the 8 ps uncertainty, since the slice's hold reads 4 to 6 ps worse in flat timing.
+set setup_margin 5
+set hold_margin 6
+set hold_buffer_percent 20
+# Repair keeps 10% off every slew limit: sign-off's own extraction read slews up to 3% above the flow's.
+set slew_margin 10
+set port_buffer BUFx4_ASAP7_75t_R
+
+# fill
+# Plain fillers of each threshold only: the fill goes in after detailed routing, and decap cells there can
+# break spacing to wires.
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

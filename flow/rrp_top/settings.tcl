@@ -1,0 +1,69 @@
+# rrp_top layout settings, by stage
+
+# floorplan
+set slice_master rrp_slice
+set channel_width 11.664
+set slice_gap 4.32
+set strip_height 85.0
+set side_margin 0.864
+set core_margin 0.54
+
+# macros
+set counter_master fakeregfile_128x64
+set slice_halo 1.08
+set macro_halo 1.0
+set tap_distance 25
+set ahb_width 40.0
+
+# pins
+set host_pin_layer M3
+set host_pin_pitch 0.072
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+# The strip's M5 straps stand at twice the slice's density: the crossbar draws most of the strip's current,
+# and a drop estimate of the first placement fell from 4.4% to 3.6% with them, hot spots included.
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_straps {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0}
+set m8_straps {-width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0}
+set m9_straps {-width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0}
+set bump_pitch 50.0
+set pad_size 16.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.0
+set route_rounds 3
+
+# placement
+set place_density 0.55
+
+# scan: the chains of each clock, by scan_in index; the slices' chains pass through their own ports
+set scan_domains {clk {64 78} hclk {79 79}}
+set chain_limit 2000
+set first_stage_pattern {*sync_meta*}
+
+# clock tree
+# The tree balances the strip's registers against the slices' insertion delay, which their timing views give.
+set tree_clocks {clk hclk}
+set tree_max_skew 45
+set tree_root BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_cluster_size 24
+set tree_cluster_diameter 40
+set memory_clock_pins {clk wclk rclk}
+set memory_clock_buffer BUFx16f_ASAP7_75t_L
+
+# timing repair
+set setup_margin 5
+set hold_margin 6
+set hold_buffer_percent 20
+# Repair keeps 10% off every slew limit: sign-off's own extraction read slews up to 3% above the flow's.
+set slew_margin 10
+set port_buffer BUFx4_ASAP7_75t_R
+
+# fill
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

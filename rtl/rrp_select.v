@@ -1,0 +1,388 @@
+// Release search: picks at most one flow per cycle, oldest head first.
+// Stage 1 picks the oldest eligible flow of each group of 16, stage 2 the oldest
+// group pick, and stage 3 chooses between that tree candidate, the hold register
+// and the flow released in the previous cycle with its new head. Stage 1 masks
+// the flows that the later stages hold and avoids its own previous pick unless
+// the group has nothing else, and stage 2 drops a pick that stage 3 already holds,
+// so a tree candidate is never a flow released in the cycles the tree did not see.
+module rrp_select #(
+  parameter FLOWS = 256
+) (
+  input clk,
+  input reset,
+
+  input [FLOWS-1:0] flow_valid,
+  input [FLOWS-1:0] allow_nonzero,
+  input [FLOWS/16-1:0] group_ok,
+  input [8*FLOWS-1:0] head_age,
+  input [6*FLOWS/4-1:0] head_order,
+  input [8*FLOWS-1:0] head_entry,
+  input age_step,
+
+  input tree_more,
+  input [7:0] tree_next_age,
+  input [7:0] bypass_head,
+  input [7:0] bypass_tail,
+  input [7:0] bypass_next_age,
+  input bypass_allow_ok,
+  input enq_valid,
+  input [7:0] enq_flow,
+  input enq_append,
+  input [7:0] enq_tail,
+  input release_ok,
+
+  output read_valid,
+  output [7:0] read_entry,
+
+  output reg rel_valid,
+  output reg [7:0] rel_flow,
+  output reg [7:0] rel_entry,
+  output reg rel_bypass,
+  output reg rel_has_next,
+  output reg [7:0] rel_next_age,
+  output [7:0] candidate_flow,
+  output [7:0] candidate_entry,
+  output next_has_next
+);
+
+  localparam GROUPS = FLOWS / 16;
+
+  reg tree_valid;
+  reg [7:0] tree_flow;
+  reg [7:0] tree_entry;
+  reg [7:0] tree_age;
+  reg hold_valid;
+  reg [7:0] hold_flow;
+  reg [7:0] hold_entry;
+  reg [7:0] hold_age;
+  reg hold_has_next;
+  reg [7:0] hold_next_age;
+
+  reg [FLOWS-1:0] mask;
+  reg [16*GROUPS-1:0] group_pick;
+  reg [GROUPS-1:0] group_valid;
+  reg [8*GROUPS-1:0] group_age;
+  reg [8*GROUPS-1:0] group_entry;
+  reg group_stepped;
+
+  wire [FLOWS-1:0] releasable;
+  wire [15:0] group_ok_all;
+
+  assign releasable = flow_valid & allow_nonzero;
+
+  generate
+    if (GROUPS < 16) begin : g_ok_pad
+      assign group_ok_all = {{(16-GROUPS){1'b0}}, group_ok};
+    end
+    else begin : g_ok_full
+      assign group_ok_all = group_ok;
+    end
+  endgenerate
+
+  // stage 1: oldest eligible flow of each group
+  genvar g;
+  generate
+    for (g = 0; g < GROUPS; g = g + 1) begin : g_group
+      wire [15:0] open_flows;
+      wire [15:0] eligible;
+      wire [15:0] pick;
+      wire any;
+      wire [7:0] pick_age;
+      reg [7:0] pick_entry;
+      wire [15:0] fallback;
+      wire [7:0] previous_age;
+      wire [7:0] fallback_age;
+      integer i;
+
+      assign open_flows = releasable[16*g+15:16*g] & {16{group_ok[g]}} & ~mask[16*g+15:16*g];
+      assign eligible = open_flows & ~group_pick[16*g+15:16*g];
+
+      rrp_age_pick u_pick (
+        .valid(eligible),
+        .order(head_order[24*g+23:24*g]),
+        .age(head_age[128*g+127:128*g]),
+        .pick(pick),
+        .any(any),
+        .pick_age(pick_age)
+      );
+
+      always @(*) begin
+        pick_entry = 8'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+          pick_entry = pick_entry | ({8{pick[i]}} & head_entry[128*g+8*i+7 -: 8]);
+        end
+      end
+
+      // The fallback mask differs from the one above only by the group's own
+      // previous pick, so the fallback pick is that flow or none. Its head has
+      // not moved since, so its entry and age come from the group's registers,
+      // the age stepped as the flow table stepped it.
+      assign fallback = open_flows & group_pick[16*g+15:16*g] & {16{~any}};
+      assign previous_age = group_age[8*g+7:8*g];
+      assign fallback_age = previous_age + {7'd0, group_stepped & (previous_age != 8'hff)};
+
+      always @(posedge clk) begin
+        if (reset) begin
+          group_valid[g] <= 1'b0;
+          group_pick[16*g+15:16*g] <= 16'd0;
+        end
+        else begin
+          group_valid[g] <= any | (|fallback);
+          group_pick[16*g+15:16*g] <= pick | fallback;
+        end
+        if (any) begin
+          group_age[8*g+7:8*g] <= pick_age;
+          group_entry[8*g+7:8*g] <= pick_entry;
+        end
+        else begin
+          group_age[8*g+7:8*g] <= fallback_age;
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    group_stepped <= age_step;
+  end
+
+  // stage 2: oldest group pick, by the ages that stage 1 saw
+  wire [15:0] stage2_valid;
+  wire [127:0] stage2_age;
+  wire [15:0] stage2_pick;
+  wire stage2_any;
+  wire [8*GROUPS-1:0] group_stepped_age;
+  reg [7:0] stage2_flow;
+  reg [7:0] stage2_entry;
+  reg [7:0] stage2_stepped_age;
+  integer n;
+  integer m;
+
+  // A group that offers its previous pick again may offer the flow that won
+  // stage 2 a cycle ago. The mask register holds exactly the flows of stage 3
+  // in this cycle (tree candidate, hold register, last release), so a pick that
+  // it covers is dropped, to keep a flow from reaching stage 3 twice.
+  wire [GROUPS-1:0] group_live;
+
+  generate
+    for (g = 0; g < GROUPS; g = g + 1) begin : g_live
+      assign group_live[g] = group_valid[g] & ~(|(group_pick[16*g+15:16*g] & mask[16*g+15:16*g]));
+    end
+  endgenerate
+
+  generate
+    if (GROUPS < 16) begin : g_pad
+      assign stage2_valid = {{(16-GROUPS){1'b0}}, group_live};
+      assign stage2_age = {{(128-8*GROUPS){1'b0}}, group_age};
+    end
+    else begin : g_full
+      assign stage2_valid = group_live;
+      assign stage2_age = group_age;
+    end
+  endgenerate
+
+  // Stage 2 runs once, so it compares all pairs in one round, which is
+  // shallower than the two rounds of a group pick.
+  rrp_age_pick16 u_stage2 (
+    .valid(stage2_valid),
+    .age(stage2_age),
+    .pick(stage2_pick),
+    .any(stage2_any)
+  );
+
+  // The tree candidate's age is brought up to date with any age step taken
+  // since stage 1, so that stage 3 compares current ages. Every group age is
+  // stepped beside the comparison, to keep the adder out of stage 2.
+  generate
+    for (g = 0; g < GROUPS; g = g + 1) begin : g_group_step
+      wire [7:0] captured;
+
+      assign captured = group_age[8*g+7:8*g];
+      assign group_stepped_age[8*g+7:8*g] = captured + {7'd0, (group_stepped | age_step) & (captured != 8'hff)};
+    end
+  endgenerate
+
+  always @(*) begin
+    stage2_flow = 8'd0;
+    stage2_entry = 8'd0;
+    stage2_stepped_age = 8'd0;
+    for (n = 0; n < GROUPS; n = n + 1) begin
+      if (stage2_pick[n]) begin
+        stage2_flow[7:4] = stage2_flow[7:4] | n[3:0];
+        stage2_entry = stage2_entry | group_entry[8*n+7 -: 8];
+        stage2_stepped_age = stage2_stepped_age | group_stepped_age[8*n+7 -: 8];
+        for (m = 0; m < 16; m = m + 1) begin
+          if (group_pick[16*n+m]) begin
+            stage2_flow[3:0] = stage2_flow[3:0] | m[3:0];
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      tree_valid <= 1'b0;
+    end
+    else begin
+      tree_valid <= stage2_any;
+    end
+    tree_flow <= stage2_flow;
+    tree_entry <= stage2_entry;
+    tree_age <= stage2_stepped_age;
+  end
+
+  assign candidate_flow = tree_flow;
+  assign candidate_entry = tree_entry;
+
+  // stage 3 eligibility, now
+  wire tree_eligible;
+  wire hold_eligible;
+  wire bypass_eligible;
+
+  assign tree_eligible = tree_valid & releasable[tree_flow] & group_ok_all[tree_flow[7:4]];
+  assign hold_eligible = hold_valid & releasable[hold_flow] & group_ok_all[hold_flow[7:4]];
+  assign bypass_eligible = rel_valid & rel_has_next & bypass_allow_ok & group_ok_all[rel_flow[7:4]];
+
+  // stage 3 order: older first, then the lower flow
+  wire [15:0] tree_key;
+  wire [15:0] hold_key;
+  wire [15:0] bypass_key;
+  wire tree_over_hold;
+  wire tree_over_bypass;
+  wire hold_over_tree;
+  wire hold_over_bypass;
+  wire bypass_over_tree;
+  wire bypass_over_hold;
+  wire first_tree;
+  wire first_hold;
+  wire first_bypass;
+  wire second_tree;
+  wire second_hold;
+  wire second_bypass;
+
+  assign tree_key = {tree_age, ~tree_flow};
+  assign hold_key = {hold_age, ~hold_flow};
+  assign bypass_key = {rel_next_age, ~rel_flow};
+
+  assign tree_over_hold = tree_eligible & (~hold_eligible | (tree_key > hold_key));
+  assign tree_over_bypass = tree_eligible & (~bypass_eligible | (tree_key > bypass_key));
+  assign hold_over_tree = hold_eligible & (~tree_eligible | (hold_key > tree_key));
+  assign hold_over_bypass = hold_eligible & (~bypass_eligible | (hold_key > bypass_key));
+  assign bypass_over_tree = bypass_eligible & (~tree_eligible | (bypass_key > tree_key));
+  assign bypass_over_hold = bypass_eligible & (~hold_eligible | (bypass_key > hold_key));
+
+  assign first_tree = tree_over_hold & tree_over_bypass;
+  assign first_hold = hold_over_tree & hold_over_bypass;
+  assign first_bypass = bypass_over_tree & bypass_over_hold;
+  assign second_tree = ~first_tree & (tree_over_hold | tree_over_bypass);
+  assign second_hold = ~first_hold & (hold_over_tree | hold_over_bypass);
+  assign second_bypass = ~first_bypass & (bypass_over_tree | bypass_over_hold);
+
+  // Each candidate carries whether its head has a successor and that
+  // successor's age, as they will be at the next edge. The flow table gives
+  // the ages of the tree and bypass candidates' successors with this cycle's
+  // step already in. The chosen one is
+  // registered with the release, so the flow table and the next cycle's
+  // bypass candidate get them from flops.
+  wire tree_has_next;
+  wire hold_has_next_now;
+  wire bypass_has_next;
+  wire [7:0] tree_next_now;
+  wire [7:0] hold_next_now;
+  wire [7:0] bypass_next_now;
+
+  assign tree_has_next = tree_more | (enq_valid & (enq_flow == tree_flow));
+  assign hold_has_next_now = hold_has_next | (enq_valid & (enq_flow == hold_flow));
+  assign bypass_has_next = (bypass_tail != bypass_head) | (enq_valid & (enq_flow == rel_flow));
+  assign tree_next_now = (enq_append & (enq_tail == tree_entry)) ? 8'd0 : tree_next_age;
+  assign hold_next_now = (enq_append & (enq_tail == hold_entry)) ? 8'd0 : hold_next_age + {7'd0, age_step & (hold_next_age != 8'hff)};
+  assign bypass_next_now = (enq_append & (enq_tail == bypass_head)) ? 8'd0 : bypass_next_age;
+
+  // The flow released in the previous cycle gets its new head at the next
+  // edge, and with it whether that head has a successor.
+  assign next_has_next = bypass_has_next;
+
+  // release, or park the best candidate while the output has no credit
+  wire take_tree;
+  wire take_hold;
+  wire take_bypass;
+  wire park_tree;
+  wire park_hold;
+  wire park_bypass;
+
+  assign take_tree = release_ok & first_tree;
+  assign take_hold = release_ok & first_hold;
+  assign take_bypass = release_ok & first_bypass;
+  assign park_tree = release_ok ? second_tree : first_tree;
+  assign park_hold = release_ok ? second_hold : first_hold;
+  assign park_bypass = release_ok ? second_bypass : first_bypass;
+
+  assign read_valid = take_tree | take_hold | take_bypass;
+  assign read_entry = ({8{take_tree}} & tree_entry) | ({8{take_hold}} & hold_entry) | ({8{take_bypass}} & bypass_head);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      rel_valid <= 1'b0;
+    end
+    else begin
+      rel_valid <= read_valid;
+    end
+    rel_flow <= ({8{take_tree}} & tree_flow) | ({8{take_hold}} & hold_flow) | ({8{take_bypass}} & rel_flow);
+    rel_entry <= read_entry;
+    rel_bypass <= take_bypass;
+    rel_has_next <= (take_tree & tree_has_next) | (take_hold & hold_has_next_now) | (take_bypass & bypass_has_next);
+    rel_next_age <= ({8{take_tree}} & tree_next_now) | ({8{take_hold}} & hold_next_now) | ({8{take_bypass}} & bypass_next_now);
+  end
+
+  // hold register, with the candidates' ages stepped beside the choice
+  wire [7:0] tree_age_stepped;
+  wire [7:0] hold_age_stepped;
+  wire [7:0] bypass_age_stepped;
+
+  assign tree_age_stepped = tree_age + {7'd0, age_step & (tree_age != 8'hff)};
+  assign hold_age_stepped = hold_age + {7'd0, age_step & (hold_age != 8'hff)};
+  assign bypass_age_stepped = rel_next_age + {7'd0, age_step & (rel_next_age != 8'hff)};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      hold_valid <= 1'b0;
+    end
+    else begin
+      hold_valid <= park_tree | park_hold | park_bypass;
+    end
+    hold_flow <= ({8{park_tree}} & tree_flow) | ({8{park_hold}} & hold_flow) | ({8{park_bypass}} & rel_flow);
+    hold_entry <= ({8{park_tree}} & tree_entry) | ({8{park_hold}} & hold_entry) | ({8{park_bypass}} & bypass_head);
+    hold_age <= ({8{park_tree}} & tree_age_stepped) | ({8{park_hold}} & hold_age_stepped) | ({8{park_bypass}} & bypass_age_stepped);
+    hold_has_next <= (park_tree & tree_has_next) | (park_hold & hold_has_next_now) | (park_bypass & bypass_has_next);
+    hold_next_age <= ({8{park_tree}} & tree_next_now) | ({8{park_hold}} & hold_next_now) | ({8{park_bypass}} & bypass_next_now);
+  end
+
+  // next cycle's stage 1 mask: released, parked, and the tree's new candidate
+  wire [255:0] tree_decode;
+  wire [255:0] hold_decode;
+  wire [255:0] bypass_decode;
+  wire [FLOWS-1:0] stage3_mask;
+  reg [FLOWS-1:0] stage2_mask;
+  integer k;
+
+  assign tree_decode = {255'd0, take_tree | park_tree} << tree_flow;
+  assign hold_decode = {255'd0, take_hold | park_hold} << hold_flow;
+  assign bypass_decode = {255'd0, take_bypass | park_bypass} << rel_flow;
+  assign stage3_mask = tree_decode[FLOWS-1:0] | hold_decode[FLOWS-1:0] | bypass_decode[FLOWS-1:0];
+
+  always @(*) begin
+    for (k = 0; k < FLOWS; k = k + 1) begin
+      stage2_mask[k] = stage2_pick[k/16] & group_pick[k];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      mask <= {FLOWS{1'b0}};
+    end
+    else begin
+      mask <= stage3_mask | stage2_mask;
+    end
+  end
+
+endmodule

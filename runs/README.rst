@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow on committed RTL and scripts. Runs that
+decided something have a record beside this file. Synthesis figures are the
+estimate of synthesis with an ideal clock, so TNS, hold, overflow and DRC are
+not known until layout (n/a).
+
+========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
+RTL       FLOWS  level, settings  stage      WNS         TNS   hold  overflow  DRC    cell area   record
+========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
+9c7ef76   144    slice, ports on  synthesis  -96 ps      n/a   n/a   n/a       n/a    23,293 um2  synth_ideal_clock.rst
+                 the real clock
+9c7ef76   128    slice            synthesis  +1 ps       n/a   n/a   n/a       n/a    22,773 um2  synth_flows.rst
+9c7ef76   144    slice            synthesis  -67 ps      n/a   n/a   n/a       n/a    23,290 um2  synth_flows.rst
+9c7ef76   256    slice            synthesis  -162 ps     n/a   n/a   n/a       n/a    28,166 um2  synth_flows.rst
+9c7ef76   256    top              synthesis  +3 ps       n/a   n/a   n/a       n/a    11,679 um2  synth_flows.rst
+8f14ff9   128    slice            synthesis  +6 ps       n/a   n/a   n/a       n/a    23,273 um2  synth_flows_128.rst
+8f14ff9   128    top              synthesis  +0 ps       n/a   n/a   n/a       n/a    10,244 um2  synth_flows_128.rst
+8f14ff9   128    slice, CI        ECO        +4.9 ps     0     +5.1  0         1,413  12,318 um2  ci_routed_run.rst
+                                                               ps
+8f14ff9   128    top, CI          ECO        -26 ps      -450  -7.6  0         152    13,341 um2  ci_routed_run.rst
+                                                         ps    ps
+s256      256    slice, early     placement  n/a         n/a   n/a   n/a       n/a    n/a         early_port_budgets.rst
+s256      256    top, early       placement  n/a         n/a   n/a   n/a       n/a    n/a         early_port_budgets.rst
+s144      144    top, crossings   placement  n/a         n/a   n/a   n/a       n/a    n/a         crossings_top.rst
+004ac01   256    slice, CI        placement  +34 ps      0     n/a   n/a       n/a    32,292 um2  ci_first_run.rst
+004ac01   256    top, CI          placement  -161 ps     -6.9  n/a   n/a       n/a    180,657     ci_first_run.rst
+                                                         ns                           um2
+a3ea1d1   144    slice, core on   global     +7.6 ps     0     -21   249       n/a    12,839 um2  slice_route_rows.rst
+                 the core less    route                        ps
+                 macros
+a3ea1d1   144    slice, rows at   routing    -22 ps      -35   +8.5  0         17k    13,284 um2  slice_route_column.rst
+                 64%                                     ps    ps
+a3ea1d1   144    slice, rows at   ECO        +20 ps      0     +7.9  0         191    13,141 um2  slice_route_wide.rst
+                 55%                                           ps
+a3ea1d1   144    slice, pins      ECO        +39 ps      0     +6.5  0         310    13,160 um2  slice_route_wide.rst
+                 spread, slew                                  ps
+                 margin
+a3ea1d1   144    slice, scan      ECO        +5.9 ps     0     +6.5  0         310    13,137 um2  slice_route_wide.rst
+                 enable in every                               ps
+                 repair
+a3ea1d1   144    slice, M5        ECO        +37 ps      0     +8.6  0         19     13,124 um2  slice_route_wide.rst
+                 straps end at                                 ps
+                 the core
+9d77abb   128    slice, rows at   ECO        +5.4 ps     0     +6.3  0         10k    12,481 um2  slice_route_128.rst
+                 64%                                           ps
+a3ea1d1   144    top, closed      routing    -36 ps      -300  +1.1  0         184    14,224 um2  top_route.rst
+                 slice abstract                          ps    ps
+a3ea1d1   144    top, edge        ECO        -9.6 ps     -15   +1.0  0         943    14,047 um2  top_route.rst
+                 abstract                                ps    ps
+a3ea1d1   144    top, closed      ECO        -8.7 ps     -33   -9.2  0         188    14,034 um2  top_route.rst
+                 abstract again                          ps    ps
+a3ea1d1   144    top, straps off  ECO        +0.1 ps     0     +1.3  0         185    13,775 um2  top_route.rst
+                 the slices                                    ps
+9d77abb   128    top, slices at   ECO        -18 ps      -191  +7.7  0         0      13,692 um2  top_route.rst
+                 64%                                     ps    ps
+========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
