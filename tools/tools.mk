@@ -1,0 +1,30 @@
+# Commands of the team's tools, included by the Makefile
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# layout stages: OpenROAD Tcl, run by the router
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+
+# four-state simulation
+SIMULATE = poppy sim
+
+# RTL lint, with the macros and the clock gate cell as black boxes
+LINT = gatesyn lint --rules chip --portable --empty-blackboxes --ours tools/lint_cells.v
+
+lint-rtl: $(RTL)
+	$(LINT) --top rrp_top --top rrp_slice $(RTL)
+
+# synthesis at the slow corner
+synthesize = mkdir -p $(@D) && THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) $(@D) constraints/$(1).func.sdc $(RTL) \
+	> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+$(BUILD)/synth/rrp_slice/rrp_slice.v: $(call hashes,tools/synth.tcl constraints/rrp_slice.func.sdc $(RTL))
+	$(call synthesize,rrp_slice)
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+$(BUILD)/synth/rrp_top/rrp_top.v: $(call hashes,tools/synth.tcl constraints/rrp_top.func.sdc $(RTL))
+	$(call synthesize,rrp_top)
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+# equivalence of a level's last netlist with its RTL: LEVEL NETLIST STAGES WORK_DIR RTL_FILES..
+EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh
