@@ -155,7 +155,7 @@ Second review
        one stage-1 group. The group offers its oldest flow in three cycles in
        a row, before its release is visible, and two of every three slots
        are lost.
-     - Fixed by the search as built (commit 689662a). Stage 1 masks the
+     - Fixed by the search as built. Stage 1 masks the
        last release, the hold register and the tree candidate, and does not
        offer its own previous pick unless it has nothing else (the
        fallback). Stage 2 drops a pick that stage 3 already holds. The
@@ -233,7 +233,7 @@ Later findings
        A group whose pick lost stage 2 had that flow masked in the next
        cycle although it had no other flow to offer, so the groups offered
        picks only every other cycle.
-     - Fixed by the fallback (commit 689662a). A group with nothing else to
+     - Fixed by the fallback. A group with nothing else to
        offer offers its previous pick again, and stage 2 drops a pick that
        stage 3 already holds, so no flow reaches stage 3 twice. The k flows
        leave in k cycles.
@@ -250,6 +250,20 @@ Later findings
        Search. At FLOWS = 144 and 128 the bound holds.
      - ``nearfull`` at FLOWS = 128 (passes), the model's order bound in
        every run
+
+   * - 9
+     - medium
+     - Slices 0 and 1 share host port 2, and slice 1 also sends to port 0,
+       both at full load. Slice 1 stops releasing toward port 2 while its
+       ``port_busy[2]`` is high, so its FIFO fills with port 0 completions
+       that still wait behind the port 2 head. The bench records 478 and
+       740 per mille for slices 0 and 1. A probe that ignored ``port_busy``
+       for port 2 gave 645 and 704, and raised the contended mean from 619
+       to 642 per mille, so the rule as built costs rate in both runs.
+     - None yet. The rule is kept as specified and listed as open. A
+       per-port queue in the crossbar, or a busy rule that looks only at
+       the slots behind the head, are the candidates.
+     - ``contend`` (shared-port phase, rates recorded)
 
 Memory BIST, which no finding touched, is covered by the ``mbist`` run (all 56
 macros pass) and the ``mbist_fault`` run (a stuck bit in one macro is

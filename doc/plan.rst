@@ -454,6 +454,11 @@ second cycle of the wait, and its search moves on to flows for ports 0, 1 and
 every slice spread over all four ports the bench's contend run measures about
 600 to 650 per mille a slice, with a mean of 619 per mille at FLOWS = 128.
 
+The same run then lets slices 0 and 1 share host port 2, with slice 1 also
+sending to port 0, and records 478 and 740 per mille for the two slices. In
+this case the busy rule costs rate rather than saving it, which the review
+table keeps as an open finding.
+
 Counters
 ~~~~~~~~
 

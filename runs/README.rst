@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on committed RTL and scripts. Runs that
 decided something have a record beside this file. Synthesis figures are the
 estimate of synthesis with an ideal clock, so TNS, hold, overflow and DRC are
-not known until layout (n/a).
+not known until layout (n/a). Commit names older than b6e876b belong to an
+earlier history that this repository does not keep.
 
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
 RTL       FLOWS  level, settings  stage      WNS         TNS   hold  overflow  DRC    cell area   record
@@ -55,4 +56,10 @@ a3ea1d1   144    top, straps off  ECO        +0.1 ps     0     +1.3  0         1
                  the slices                                    ps
 9d77abb   128    top, slices at   ECO        -18 ps      -191  +7.7  0         0      13,692 um2  top_route.rst
                  64%                                     ps    ps
+f847f44   128    slice, clean CI  ECO        +7.9 ps     0     +5.9  0         10k    12,392 um2  ci_clean_f847f44.rst
+                                                               ps
+f847f44   128    top, clean CI    ECO        -7.7 ps     -13   +6.7  0         0      13,540 um2  ci_clean_f847f44.rst
+                                                         ps    ps
+f847f44   128    slice, chained   global     n/a         n/a   n/a   206       n/a    n/a         slice_merge_chain.rst
+                 read merge       route
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================

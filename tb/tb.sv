@@ -864,6 +864,23 @@ module tb;
     $display("contended release rate per mille, every slice over all four host ports: %0d %0d %0d %0d, mean %0d",
              per_mille[0], per_mille[1], per_mille[2], per_mille[3], (per_mille[0] + per_mille[1] + per_mille[2] + per_mille[3]) / 4);
     drain(1500);
+
+    // Slices 0 and 1 share host port 2, and slice 1 also sends to port 0.
+    // The rates are recorded, not judged (the plan gives them).
+    for (int s = 0; s < 4; s++) begin
+      flow_list[s].delete();
+    end
+    for (int group = 0; group < 16; group++) begin
+      flow_list[0].push_back({4'd2, group[3:0]});
+      flow_list[1].push_back({4'd2, group[3:0]});
+      flow_list[1].push_back({4'd0, group[3:0]});
+    end
+    traffic(0, TRAFFIC_RANDOM, 100);
+    traffic(1, TRAFFIC_RANDOM, 100);
+    wait_cycles(300);
+    rate_window(1500, per_mille);
+    $display("shared host port, release rate per mille: slice 0 %0d, slice 1 %0d", per_mille[0], per_mille[1]);
+    drain(1500);
     read_all_counts();
   endtask
 
