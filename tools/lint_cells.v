@@ -3,6 +3,12 @@
 module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 
+module INVx1_ASAP7_75t_R (input A, output Y);
+endmodule
+
+module AO22x1_ASAP7_75t_R (input A1, input A2, input B1, input B2, output Y);
+endmodule
+
 module fakeram7_64x256 (input clk, input ce_in, input we_in, input [5:0] addr_in, input [255:0] wd_in,
                         output [255:0] rd_out);
 endmodule

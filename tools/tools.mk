@@ -8,6 +8,11 @@ LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 # four-state simulation
 SIMULATE = poppy sim
 
+# Benches with the kit's cells untimed, their specify blocks left out: TOP and FILES, or TOP and a file list.
+# A gate netlist then starts from X and runs at zero delay.
+simulate_bench = $(SIMULATE) -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) $(2)
+simulate_netlist = $(SIMULATE) -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
+
 # RTL lint, with the macros and the clock gate cell as black boxes
 LINT = gatesyn lint --rules chip --portable --empty-blackboxes --ours tools/lint_cells.v
 
