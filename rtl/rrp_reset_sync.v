@@ -23,6 +23,21 @@ module rrp_reset_sync (
   end
 
   // scan test takes the pin directly
-  assign rst_n_out = test_mode ? rst_n_in : release_out;
+  // The bypass mux is built from kit cells. Synthesis otherwise adds the consensus term
+  // rst_n_in | release_out, which keeps the raw reset wired to the output with test_mode at 0.
+  wire test_mode_n;
+
+  INVx1_ASAP7_75t_R u_mode_n (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(test_mode_n),
+    .B2(release_out),
+    .Y(rst_n_out)
+  );
 
 endmodule
