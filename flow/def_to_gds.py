@@ -13,7 +13,8 @@ lefdef.lef_files = lefs.split(",")
 lefdef.read_lef_with_def = False
 lefdef.macro_layout_files = gds.split(",")
 # Cells come from their GDS only, never from the LEF's abstract, so that a cell without layout shows up below.
-lefdef.macro_resolution_mode = 1
+# Mode 2 takes the GDS; mode 1 would draw every cell as its LEF abstract, pins and outline only.
+lefdef.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(def_file, options)

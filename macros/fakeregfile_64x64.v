@@ -17,13 +17,37 @@ module fakeregfile_64x64 (
   reg [8*256-1:0] own_path;
   integer word;
 
+  // A flattened netlist renames the instances on the way (u_data_store becomes u_u_data_store in the gate
+  // simulation), so paths are compared without their u_ prefixes, backslashes and spaces.
+  function [8*256-1:0] plain_path(input [8*256-1:0] path);
+    integer index;
+    reg skip;
+    reg [7:0] char;
+    begin
+      plain_path = 0;
+      skip = 1'b0;
+      for (index = 255; index >= 0; index = index - 1) begin
+        char = path[8*index +: 8];
+        if (skip) begin
+          skip = 1'b0;
+        end
+        else if (char == "u" && index > 0 && path[8*(index - 1) +: 8] == "_") begin
+          skip = 1'b1;
+        end
+        else if (char != 8'd0 && char != "\\" && char != " ") begin
+          plain_path = {plain_path[8*255-1:0], char};
+        end
+      end
+    end
+  endfunction
+
   // fault injection by instance path
   initial begin
     stuck_bit = 1'b0;
     fault_path = 0;
     $sformat(own_path, "%m");
     if ($value$plusargs("mem_fault=%s", fault_path)) begin
-      stuck_bit = (fault_path == own_path);
+      stuck_bit = (plain_path(fault_path) == plain_path(own_path));
     end
   end
 
