@@ -37,6 +37,10 @@ set_input_delay {*}$core -max 400 $mc_in
 set_input_delay {*}$core -min 0 $mc_in
 set_output_delay {*}$core -max 400 [get_ports mc_ready]
 set_output_delay {*}$core -min 0 [get_ports mc_ready]
+# The flow number is decoded ahead of the input register and gets 50 ps less than its share. The top's
+# tree clocks the slices' registers about 30 ps ahead of the top's own mean (flat timing, 510 to 520 ps
+# against 542 at SS), and the slice's view adds some 8 ps of its own on these pins.
+set_input_delay {*}$core -max 450 [get_ports mc_flow*]
 
 # write bus: 415 ps at the top, 50 ps for the 85 um across the top strip, 25 ps at the south edge
 set wbus_in [get_ports {wbus_in_valid wbus_in_data*}]

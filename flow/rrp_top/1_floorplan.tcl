@@ -23,24 +23,46 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The top's own cells sit in the strip and in a band of rows under the slices, which holds the buffers of the
-# south ports. The rows beside the slices go, and with them any cell in a channel.
+# south ports. Beside the slices only a short row in each channel stays, clear of the slices' halos, since the
+# placement check indexes rows by their height above the core's bottom and stops on a gap. A blockage keeps
+# every cell out of the channels.
 set band_top [expr {$slice_gap - $slice_halo}]
 set strip_bottom [expr {$slice_gap + $slice_height + $slice_halo}]
-set removed 0
-foreach row [[ord::get_db_block] getRows] {
-    set y [microns [lindex [$row getOrigin] 1]]
-    if {$y + $row_height > $band_top && $y < $strip_bottom} {
-        odb::dbRow_destroy $row
-        incr removed
-    }
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site_width 0.054
+set channel_rows {}
+for {set channel 0} {$channel < 3} {incr channel} {
+    set channel_left [expr {$side_margin + ($channel + 1) * $slice_width + $channel * $channel_width + $slice_halo}]
+    set first_site [expr {int(ceil(($channel_left - [microns [$core xMin]]) / $site_width - 1e-6))}]
+    set site_count [expr {int(floor(($channel_width - 2 * $slice_halo) / $site_width))}]
+    lappend channel_rows [list [expr {[$core xMin] + [dbu [expr {$first_site * $site_width}]]}] $site_count]
 }
+set cut_rows 0
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    if {[microns $y] + $row_height <= $band_top || [microns $y] >= $strip_bottom} continue
+    set site [$row getSite]
+    set orientation [$row getOrient]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    foreach channel_row $channel_rows index {0 1 2} {
+        lassign $channel_row channel_x site_count
+        odb::dbRow_create $block ${name}_channel$index $site $channel_x $y $orientation HORIZONTAL $site_count \
+            [$site getWidth]
+    }
+    incr cut_rows
+}
+set blockage_bottom [expr {ceil($band_top / $row_height) * $row_height}]
+set blockage_top [expr {floor($strip_bottom / $row_height) * $row_height}]
+odb::dbBlockage_create $block [$core xMin] [dbu $blockage_bottom] [$core xMax] [dbu $blockage_top]
 
 set report [open $out/1_floorplan.rpt w]
 puts $report [format "die %.3f x %.3f um (%.2f to 1)" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "slices %.3f x %.3f um, channels %.3f um, %.3f um above the south edge" \
     $slice_width $slice_height $channel_width $slice_gap]
-puts $report [format "strip %.3f um tall, rows from %.3f um; south band rows up to %.3f um; %d rows removed" \
-    [expr {$die_height - $slice_gap - $slice_height}] $strip_bottom $band_top $removed]
+puts $report [format "strip %.3f um tall, rows from %.3f um; south band rows up to %.3f um; %d rows cut to the channels" \
+    [expr {$die_height - $slice_gap - $slice_height}] $strip_bottom $band_top $cut_rows]
 close $report
 
 save_stage 1_floorplan

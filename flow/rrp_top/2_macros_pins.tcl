@@ -47,6 +47,20 @@ foreach inst $counters {
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The short rows in the channels hold no cells, so the end caps that tapcell put there go again.
+set channel_bottom [expr {$slice_gap - $slice_halo}]
+set channel_top [expr {$slice_gap + $slice_height + $slice_halo}]
+set channel_caps 0
+foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set y [microns [lindex [$inst getLocation] 1]]
+    if {$y >= $channel_bottom && $y < $channel_top} {
+        odb::dbInst_destroy $inst
+        incr channel_caps
+    }
+}
+puts "end caps taken out of the channels: $channel_caps"
+
 # pins of the slices' own ports
 # Memory controller and write bus ports go straight to a slice, so each top pin stands on the same track
 # as the slice pin it feeds, on the south or north edge.
