@@ -63,3 +63,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_port_map[16]", "cfg_port_map[17]", "cfg_port_map[18]", "cfg_port_map[19]", "cfg_port_map[20]",
+    "cfg_port_map[21]", "cfg_port_map[22]", "cfg_port_map[23]", "cfg_port_map[24]", "cfg_port_map[25]",
+    "cfg_port_map[26]", "cfg_port_map[27]", "cfg_port_map[28]", "cfg_port_map[29]", "cfg_port_map[30]",
+    "cfg_port_map[31]"]
+reason = "the port map has an entry for each of 16 logical devices, and at FLOWS = 128 the slice serves devices 0 to 7 only"
+
+[[allow]]
+what = "unread_input"
+names = ["bkt_wdata[22]", "bkt_wdata[23]", "bkt_wdata[24]", "bkt_wdata[25]", "bkt_wdata[26]", "bkt_wdata[27]",
+    "bkt_wdata[28]", "bkt_wdata[29]", "bkt_wdata[30]", "bkt_wdata[31]", "bkt_wdata[52]", "bkt_wdata[53]",
+    "bkt_wdata[54]", "bkt_wdata[55]", "bkt_wdata[56]", "bkt_wdata[57]", "bkt_wdata[58]", "bkt_wdata[59]",
+    "bkt_wdata[60]", "bkt_wdata[61]", "bkt_wdata[62]", "bkt_wdata[63]"]
+reason = "reserved bits of the bucket word, which the top's registers pass on whole; the slice keeps the token count in bits 21 to 0 and the fill rate in bits 51 to 32"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's clock gates and scan muxes follow scan_en, and the reset bypass for test stands in the top's reset synchronizer, so the pin serves only the interface"

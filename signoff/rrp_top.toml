@@ -70,6 +70,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "every register is a 32-bit word, and the AHB block decodes word addresses from bits 15 to 2"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the AHB block takes a transfer on NONSEQ and SEQ alike, which htrans[1] tells apart from IDLE and BUSY"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

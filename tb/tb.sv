@@ -881,7 +881,108 @@ module tb;
     rate_window(1500, per_mille);
     $display("shared host port, release rate per mille: slice 0 %0d, slice 1 %0d", per_mille[0], per_mille[1]);
     drain(1500);
+    backed_up_ports();
     read_all_counts();
+  endtask
+
+  // Backed-up host ports. Slice 0 queues completions for port 2 ahead of
+  // younger ones for port 0, and slice 1 for port 3 ahead of port 1. The slow
+  // ports take one completion and then wait 40 cycles for its credit. Once a
+  // slow head has waited in the crossbar FIFO, the slice must skip the slow
+  // port's flows and give the next free slot to the free port, whose
+  // completion then marks that port busy until it has left. So the first
+  // free completion follows the slow ones that filled the FIFO (XBAR_DEPTH,
+  // one in the host register and two for the delay of port_busy), and no two
+  // free ones leave between two slow ones.
+  localparam logic [31:0] MAP_BACKED_UP = 32'hE4E4_D6E4;
+  localparam int SLOW_AHEAD_MAX = 9;
+
+  task automatic backed_up_ports();
+    int slow_port [2];
+    int free_port [2];
+    int slow_device [2];
+    int free_device [2];
+    int slow_ahead;
+    int next_slow;
+    int in_row;
+    int longest_row;
+    slow_port = '{2, 3};
+    free_port = '{0, 1};
+    slow_device = '{4, 7};
+    free_device = '{0, 6};
+
+    ahb_write(ADDR_CTRL, 32'd0);
+    ahb_write(ADDR_PORT_MAP, MAP_BACKED_UP);
+    ahb_write(ADDR_CREDITS, 32'h0101_1010);
+    credits(2, 40, 0, 1'b0);
+    credits(3, 40, 0, 1'b0);
+    wait_cycles(40);
+    for (int s = 0; s < 2; s++) begin
+      script[s].delete();
+      repeat (2) begin
+        for (int group = 0; group < 16; group++) begin
+          script[s].push_back({slow_device[s][3:0], group[3:0]});
+        end
+      end
+      repeat (4) begin
+        for (int group = 0; group < 16; group++) begin
+          script[s].push_back({free_device[s][3:0], group[3:0]});
+        end
+      end
+      traffic(s, TRAFFIC_SCRIPT, 100);
+    end
+    wait_cycles(120);
+
+    for (int p = 0; p < 4; p++) begin
+      release_times[p].delete();
+    end
+    collect_releases = 1'b1;
+    ahb_write(ADDR_CTRL, 32'd1);
+    wait_cycles(800);
+    collect_releases = 1'b0;
+
+    for (int s = 0; s < 2; s++) begin
+      longint slow [$];
+      longint free [$];
+      slow = release_times[slow_port[s]];
+      free = release_times[free_port[s]];
+      slow_ahead = 0;
+      while (slow_ahead < slow.size() && (free.size() == 0 || slow[slow_ahead] < free[0])) begin
+        slow_ahead = slow_ahead + 1;
+      end
+
+      // free completions in a row with a slow one still to follow
+      next_slow = 0;
+      in_row = 0;
+      longest_row = 0;
+      foreach (free[i]) begin
+        while (next_slow < slow.size() && slow[next_slow] < free[i]) begin
+          next_slow = next_slow + 1;
+          in_row = 0;
+        end
+        in_row = in_row + 1;
+        if (next_slow < slow.size() && in_row > longest_row) begin
+          longest_row = in_row;
+        end
+      end
+
+      $display("backed-up port %0d, slice %0d: %0d completions to it and %0d to free port %0d in 800 cycles, %0d of them ahead of the first free one, at most %0d free ones in a row",
+               slow_port[s], s, slow.size(), free.size(), free_port[s], slow_ahead, longest_row);
+      if (slow_ahead > SLOW_AHEAD_MAX) begin
+        bench_fail($sformatf("slice %0d held free port %0d back behind %0d completions for backed-up port %0d",
+                             s, free_port[s], slow_ahead, slow_port[s]));
+      end
+      if (longest_row > 1) begin
+        bench_fail($sformatf("slice %0d sent %0d completions in a row to free port %0d ahead of older ones for port %0d",
+                             s, longest_row, free_port[s], slow_port[s]));
+      end
+    end
+
+    ahb_write(ADDR_CREDITS, 32'h1010_1010);
+    credits_all(2, 0, 1'b0);
+    drain(800);
+    ahb_write(ADDR_PORT_MAP, MAP_DEFAULT);
+    wait_cycles(40);
   endtask
 
   // A fixed sequence for the nearfull run, so that its release order is the
@@ -892,6 +993,8 @@ module tb;
     mix = mix * 32'd1664525 + 32'd1013904223;
     return mix[23:16];
   endfunction
+
+  localparam int FULL_TURNS = 24;
 
   task automatic run_nearfull();
     logic ready_dropped;
@@ -940,8 +1043,29 @@ module tb;
       ahb_write(ADDR_CTRL, 32'd1);
       drain(600);
     end
-    check_order = 1'b0;
     ahb_write(ADDR_PORT_MAP, MAP_DEFAULT);
+    wait_cycles(40);
+
+    // A full buffer over the 32 flows of each slice in turn, topped up while
+    // it drains, so that every entry is used many times and has a successor
+    // one turn younger. It must still drain oldest first.
+    ahb_write(ADDR_CTRL, 32'd0);
+    wait_cycles(40);
+    for (int s = 0; s < 4; s++) begin
+      own_flows(s, MAP_DEFAULT, 16'hFFFF);
+      script[s].delete();
+      for (int i = 0; i < FULL_TURNS * flow_list[s].size(); i++) begin
+        script[s].push_back(flow_list[s][i % flow_list[s].size()]);
+      end
+    end
+    traffic_all(TRAFFIC_SCRIPT, 100);
+    wait_cycles(300);
+    ahb_write(ADDR_CTRL, 32'd1);
+    while (script[0].size() + script[1].size() + script[2].size() + script[3].size() > 0) begin
+      @(posedge clk);
+    end
+    drain(600);
+    check_order = 1'b0;
   endtask
 
   // One rst_n pulse in mid-traffic
@@ -1105,6 +1229,72 @@ module tb;
     wait_cycles(500);
     drain(600);
     read_counts(2);
+  endtask
+
+  // Two paced flows in every slice, whose bucket words share their banks
+  // with flows that keep ample buckets. Each gets a backlog longer than its
+  // bucket pays out over the window. It must release at its rate, and the
+  // model holds it to its bucket.
+  localparam int PACED_BACKLOG = 32;
+  localparam int PACED_WINDOW = 1280;
+
+  task automatic paced_flows();
+    logic [7:0] paced [2];
+    int paced_rate [2];
+    int paced_burst [2];
+    longint start [4][2];
+    longint count;
+    longint ticks;
+    longint window_start;
+    paced = '{8'h1C, 8'h4B};
+    paced_rate = '{1, 2};
+    paced_burst = '{3, 5};
+
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        ahb_write(bucket_addr(s, paced[i], FIELD_TOKENS), 32'd0);
+        ahb_write(bucket_addr(s, paced[i], FIELD_RATE), paced_rate[i]);
+        ahb_write(bucket_addr(s, paced[i], FIELD_BURST), paced_burst[i]);
+      end
+    end
+    wait_cycles(128 + 150);
+
+    window_start = cycle;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        start[s][i] = u_model.flow_released[s][paced[i]];
+        repeat (PACED_BACKLOG) script[s].push_back(paced[i]);
+      end
+      traffic(s, TRAFFIC_SCRIPT, 100);
+    end
+    wait_cycles(PACED_WINDOW / 2);
+    for (int s = 0; s < 4; s++) begin
+      read_bucket(s, paced[s % 2]);
+    end
+    while (cycle < window_start + PACED_WINDOW) begin
+      @(posedge clk);
+    end
+    ticks = (cycle - window_start) / 128;
+
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        count = u_model.flow_released[s][paced[i]] - start[s][i];
+        $display("ahb: slice %0d flow %02h at rate %0d, burst %0d released %0d over %0d ticks", s, paced[i],
+                 paced_rate[i], paced_burst[i], count, ticks);
+        if (count < paced_rate[i] * (ticks - 2) && count < PACED_BACKLOG) begin
+          bench_fail($sformatf("flow %02h of slice %0d at rate %0d released only %0d over %0d ticks", paced[i], s,
+                               paced_rate[i], count, ticks));
+        end
+      end
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        ahb_write(bucket_addr(s, paced[i], FIELD_RATE), 32'd100);
+        ahb_write(bucket_addr(s, paced[i], FIELD_BURST), 32'd100);
+      end
+    end
+    drain(600);
   endtask
 
   // Registers, sizes, counters, credits and buckets
@@ -1286,11 +1476,17 @@ module tb;
     drain(1500);
     read_counts(2);
     $display("ahb: shaped flows drained at cycle %0d", cycle);
+    paced_flows();
 
     // One token a tick for every flow of every slice, four completions
     // queued for each: every flow's allowance must pay out, and no more
     fill_buckets(1, 1);
     wait_cycles(128 + 150);
+
+    // fill values read back
+    for (int s = 0; s < 4; s++) begin
+      read_bucket(s, (s * 37 + 11) % FLOWS);
+    end
     for (int round = 0; round < 4; round++) begin
       for (int s = 0; s < 4; s++) begin
         repeat (4) begin
