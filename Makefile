@@ -23,9 +23,12 @@ FORCE:
 
 include tools/tools.mk
 
+# further checks, one file an area
+include $(sort $(wildcard mk/*.mk))
+
 .PHONY: all lint bench synth-slice synth-top flow-slice flow-top views signoff check ci lock \
 	check-scripts early-slice early-top floorplan-slice floorplan-top equiv-slice equiv-top routed-slice routed-top \
-	rtl-slice rtl-top slvt-slice slvt-top clean
+	rtl-slice rtl-top coverage-slice coverage-top slvt-slice slvt-top clean
 
 all: views
 
@@ -40,6 +43,9 @@ bench:
 
 rtl-slice rtl-top: rtl-%:
 	signoff run signoff/rrp_$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/rtl-$*
+
+coverage-slice coverage-top: coverage-%:
+	signoff run signoff/rrp_$*.toml -j $(THREADS) --only coverage --out $(BUILD)/signoff/coverage-$*
 
 # synthesis
 synth-slice: $(BUILD)/synth/rrp_slice/rrp_slice.v
@@ -147,12 +153,15 @@ $(BUILD)/slice/final.gds $(BUILD)/top/final.gds:
 
 # the whole sign-off, slice first since the top needs its passing run, then the project's own checks
 signoff: views
-	signoff run signoff/rrp_slice.toml -j $(THREADS)
-	signoff run signoff/rrp_top.toml -j $(THREADS)
-	$(MAKE) floorplan-slice floorplan-top slvt-slice slvt-top
+	status=0; \
+	signoff run signoff/rrp_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rrp_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k floorplan-slice floorplan-top slvt-slice slvt-top scan-shift-slice scan-shift-top flat-timing xstate \
+		|| status=1; \
+	exit $$status
 
 # the project's own checks must fail on their bad inputs
-check-scripts:
+check-scripts: scan-shift-bad xstate-bad
 	! $(PYTHON) scripts/slvt_share.py tests/cases/slvt_heavy.v
 	! $(PYTHON) scripts/check_floorplan.py --level rrp_slice --def tests/cases/floorplan_bad.def \
 		--settings tests/cases/floorplan_bad.tcl
@@ -165,9 +174,10 @@ routed-slice routed-top: routed-%:
 # CI: every step runs and is counted, in three lanes side by side. The first carries both levels' synthesis
 # and flow, the slice first since the top needs its views, and the top's placed checks. The other two run
 # each level's RTL checks with mutants, and then wait for a flow to check its routed layout.
-CI_LAYOUT := synth-slice slvt-slice synth-top slvt-top flow-slice flow-top views early-top floorplan-top equiv-top
-CI_RTL := lock check-scripts lint rtl-top @flow-slice equiv-slice @flow-top routed-top
-CI_SLICE := rtl-slice @flow-slice early-slice floorplan-slice routed-slice
+CI_LAYOUT := synth-slice slvt-slice synth-top slvt-top flow-slice flow-top views early-top floorplan-top equiv-top \
+	scan-shift-top flat-timing
+CI_RTL := lock check-scripts lint xstate rtl-top coverage-top @flow-slice equiv-slice @flow-top routed-top
+CI_SLICE := rtl-slice coverage-slice @flow-slice early-slice floorplan-slice scan-shift-slice routed-slice
 
 check: $(filter-out @%,$(CI_RTL) $(CI_SLICE) $(CI_LAYOUT))
 
