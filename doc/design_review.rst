@@ -263,7 +263,10 @@ Later findings
      - None yet. The rule is kept as specified and listed as open. A
        per-port queue in the crossbar, or a busy rule that looks only at
        the slots behind the head, are the candidates.
-     - ``contend`` (shared-port phase, rates recorded)
+     - ``contend``: the shared-port phase records the rates, and the
+       backed-up-port phase holds the rule itself (a free port's first
+       completion follows at most 9 slow ones, and no two free ones leave
+       between two slow ones)
 
 Memory BIST, which no finding touched, is covered by the ``mbist`` run (all 56
 macros pass) and the ``mbist_fault`` run (a stuck bit in one macro is

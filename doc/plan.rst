@@ -710,36 +710,30 @@ placed so far had abutted stacks and were 244.35 um tall.
 The width follows from the synthesized cells, which the floorplan script
 counts with every flop at the size of its scan twin. The rows must hold the
 cells and taps at 64% utilization, and they lose about 2,430 um2 to the
-keep-outs at the pin sides of the macros, which the core must add. The last
-placed run at 64% was at FLOWS = 144 (run record "Slice route: the core was
-sized without the rows lost to the halos", second run), and we have not yet
-placed the slice at FLOWS = 128. The second column below is therefore an
-estimate, with the cell area of the FLOWS = 144 netlist scaled by the ratio of
-the two sizes' synthesized areas (23,273 against 23,968 um2), on the present
-stack.
+keep-outs at the pin sides of the macros, which the core must add. The
+figures below are those of the floorplan at FLOWS = 128 on the frozen RTL.
 
-=============================  ===============================  ============  ==============
-quantity                       arithmetic                       FLOWS = 144   FLOWS = 128,
-                                                                (placed)      estimate
-=============================  ===============================  ============  ==============
-cell area, flops at scan size  from the netlist                 11,711 um2    11,371 um2
-with taps (1.2%)               x 1.012                          11,851 um2    11,508 um2
-row area at 64%                / 0.64                           18,518 um2    17,981 um2
-with the pin-side keep-outs    + 2,426 or 2,434 um2             20,943 um2    20,415 um2
-core area with the macros      + 13,666 um2                     34,609 um2    34,081 um2
-core height                    from the stack                   243.27 um     244.35 um
-core width                     area / height                    142.3 um      139.5 um
-slice                          with margins, on the 0.432 grid  143.4 x       140.4 x
-                                                                244.35 um     245.43 um
-=============================  ===============================  ============  ==============
+=============================  ===============================  ==============
+quantity                       arithmetic                       FLOWS = 128
+=============================  ===============================  ==============
+cell area, flops at scan size  from the netlist                 11,005 um2
+with taps (1.2%)               x 1.012                          11,137 um2
+row area at 64%                / 0.64                           17,401 um2
+with the pin-side keep-outs    + 2,434 um2                      19,835 um2
+core area with the macros      + 13,666 um2                     33,501 um2
+core height                    from the stack                   244.35 um
+core width                     area / height, on the grid       137.38 um
+slice                          with margins                     138.24 x
+                                                                245.43 um
+=============================  ===============================  ==============
 
-At 64% the slice at FLOWS = 144 did not route. Detailed routing stalled at
-17,154 violations beside the east data macros (run record "Slice route: the
-column's vertical tracks run out beside the east data macros"). Started at
-55% as a diagnosis, it was 155.95 um wide and routed down to 310 violations
-at the macro pins, and to 19 once its M5 straps ended at the core (run record
-"Slice route at 55%: the column routes, the pins remain", sixth run). The
-floorplan stays at 64%, and routing at that utilization is an open point.
+At 64% the slice routes with about 10,000 router violations left in the
+middle of the logic column, where only M3 and M5 run vertically (run record
+"Slice route at FLOWS = 128 and 64%"). Started at 55% as a diagnosis, a slice at
+FLOWS = 144 routed down to 19. The floorplan stays at 64%, and routing at
+that utilization is an open point. Moving the write bus onto M5 over the
+data stacks doubled the violations (run record "Slice write bus over the
+data stacks").
 
 Die
 ~~~
@@ -748,15 +742,14 @@ The die holds the four slices in a row along the south edge and the top strip
 above them. A band of rows 4.32 um tall under the slices holds the buffers of
 the south ports. The top's floorplan takes the slice's size from its abstract.
 
-==========  ===================================================  ============  ============
-dimension   arithmetic                                           FLOWS = 144   FLOWS = 128,
-                                                                 (placed)      estimate
-==========  ===================================================  ============  ============
-width       4 slices + 3 x 11.664 (channels) + 2 x 0.864         610.4 um      598.3 um
-height      4.32 (south band) + slice height + 85.05 (strip)     333.7 um      334.8 um
-aspect      width / height                                       1.83          1.79
-area                                                             0.204 mm2     0.200 mm2
-==========  ===================================================  ============  ============
+==========  ===================================================  ============
+dimension   arithmetic                                           FLOWS = 128
+==========  ===================================================  ============
+width       4 slices + 3 x 11.664 (channels) + 2 x 0.864         589.68 um
+height      4.32 (south band) + slice height + 85.05 (strip)     334.80 um
+aspect      width / height                                       1.76
+area                                                             0.197 mm2
+==========  ===================================================  ============
 
 The bump feed points in the top's sign-off configuration are still those of
 the FLOWS = 144 die. The 55% slice of the diagnosis would make the die 660.5
@@ -947,9 +940,8 @@ These points are not settled yet.
 * Core reset during a core-side access. The interface says that such an
   access ends with ERROR. It can end OKAY when the core answered it before the
   reset was seen on the AHB side (section Clocks and resets above).
-* Slice size at FLOWS = 128. The slice has not yet been placed at this size,
-  and the sizes above are an estimate. At 64% the slice did not route at
-  FLOWS = 144, and routing at 64% is still open.
+* Slice routing at 64%. The slice is placed at FLOWS = 128 and routes with
+  about 10,000 router violations in its logic column (see Slice outline).
 * Search unit patterns. The slot-loss patterns and the FLOWS = 256 drains
   were found with unit runs of the search that are not yet part of the
   repository's tests.
@@ -958,4 +950,22 @@ These points are not settled yet.
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen from commit b2c2d30, whose last change built the reset
+bypass of ``rrp_reset_sync`` from instantiated cells so that the functional
+case analysis cuts the raw reset off. A later RTL change needs a reason from
+a report, a review finding or a failing test, and is listed here.
+
+The outline at freeze:
+
+===========================  ==========================
+figure                       value
+===========================  ==========================
+slice                        138.24 x 245.43 um
+die                          589.68 x 334.80 um, 1.76:1
+die area                     0.197 mm2
+channels between slices      11.664 um
+top strip                    85.05 um tall
+FLOWS                        128
+cells a slice (synthesis)    74,601
+cells of the top's own logic 53,208 (synthesis)
+===========================  ==========================

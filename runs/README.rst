@@ -5,7 +5,11 @@ Each row is one run of the flow on committed RTL and scripts. Runs that
 decided something have a record beside this file. Synthesis figures are the
 estimate of synthesis with an ideal clock, so TNS, hold, overflow and DRC are
 not known until layout (n/a). Commit names older than b6e876b belong to an
-earlier history that this repository does not keep.
+earlier history that this repository does not keep. The records of the runs
+on 2026-12-22 name commits of a later history that did not land as such; its
+files landed unchanged as commits 4ee4877 to the commit of these records:
+111f24b (RTL freeze) is b2c2d30, c895940 and 2c9b319 are b2b4082, 84dd098 is
+b868b90, and d0d7e70 is c3e2747.
 
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
 RTL       FLOWS  level, settings  stage      WNS         TNS   hold  overflow  DRC    cell area   record
@@ -62,4 +66,12 @@ f847f44   128    top, clean CI    ECO        -7.7 ps     -13   +6.7  0         0
                                                          ps    ps
 f847f44   128    slice, chained   global     n/a         n/a   n/a   206       n/a    n/a         slice_merge_chain.rst
                  read merge       route
+6f5bdc5   128    slice, write     routing    -0.1 ps     -0.1  +22   0         42k    n/a         slice_wbus_over_stacks.rst
+                 bus over the                  (global                 ps              (round
+                 stacks                        route)                                  10)
+84dd098   128    slice, frozen    sign-off   +4.8 ps     0     +7.9  0         7,254  12,292 um2  signoff_slice.rst
+                 RTL, mc_flow at                               ps
+                 450 ps
+84dd098   128    top, frozen RTL  sign-off   +3.8 ps     0     +9.3  0         0      n/a         signoff_top.rst
+                                  (flow ECO)                   ps
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
