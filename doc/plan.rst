@@ -710,7 +710,11 @@ placed so far had abutted stacks and were 244.35 um tall.
 The width follows from the synthesized cells, which the floorplan script
 counts with every flop at the size of its scan twin. The rows must hold the
 cells and taps at 64% utilization, and they lose about 2,430 um2 to the
-keep-outs at the pin sides of the macros, which the core must add. The
+keep-outs at the pin sides of the macros, which the core must add.
+Utilization is counted over the rows, that is the core less the macros and
+their keep-outs, where cells can stand. Over the core less the macros'
+outlines alone, the same floorplan is at 56% (11,137 um2 of cells and taps
+in 19,902 um2). The
 figures below are those of the floorplan at FLOWS = 128 on the frozen RTL.
 
 =============================  ===============================  ==============
