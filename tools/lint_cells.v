@@ -20,3 +20,9 @@ endmodule
 module fakeregfile_64x64 (input wclk, input rclk, input ren_in, input [5:0] raddr_in, output [63:0] rdata_out,
                           input wen_in, input [5:0] waddr_in, input [63:0] wdata_in, input [63:0] wmask_in);
 endmodule
+
+module AND2x2_ASAP7_75t_R (input A, input B, output Y);
+endmodule
+
+module AO21x1_ASAP7_75t_R (input A1, input A2, input B, output Y);
+endmodule
