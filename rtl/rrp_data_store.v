@@ -21,7 +21,6 @@ module rrp_data_store (
 
   // The ingress never writes the bank that is read in the same cycle.
   wire [2047:0] bank_data;
-  reg [1:0] read_bank;
 
   genvar b;
   generate
@@ -76,12 +75,51 @@ module rrp_data_store (
   endgenerate
 
   // merge
+  // The read data runs north through the logic column to the release register. A chain of one AND-OR cell a
+  // bank and bit, beside each bank, lets a single word pass each bank, where a tree of muxes would send two
+  // words past the upper banks. The cells are instantiated so that synthesis keeps the chain.
+  reg [3:0] read_select;
+
   always @(posedge clk) begin
     if (read_valid) begin
-      read_bank <= read_entry[7:6];
+      read_select <= 4'b0001 << read_entry[7:6];
     end
   end
 
-  assign read_data = bank_data[512*read_bank +: 512];
+  wire [2047:0] merge;
+
+  genvar m;
+  generate
+    for (m = 0; m < 512; m = m + 1) begin : g_merge
+      AND2x2_ASAP7_75t_R u_bank0 (
+        .A(bank_data[m]),
+        .B(read_select[0]),
+        .Y(merge[m])
+      );
+
+      AO21x1_ASAP7_75t_R u_bank1 (
+        .A1(bank_data[512 + m]),
+        .A2(read_select[1]),
+        .B(merge[m]),
+        .Y(merge[512 + m])
+      );
+
+      AO21x1_ASAP7_75t_R u_bank2 (
+        .A1(bank_data[1024 + m]),
+        .A2(read_select[2]),
+        .B(merge[512 + m]),
+        .Y(merge[1024 + m])
+      );
+
+      AO21x1_ASAP7_75t_R u_bank3 (
+        .A1(bank_data[1536 + m]),
+        .A2(read_select[3]),
+        .B(merge[1024 + m]),
+        .Y(merge[1536 + m])
+      );
+    end
+  endgenerate
+
+  assign read_data = merge[1536 +: 512];
 
 endmodule

@@ -26,7 +26,7 @@ set tap_distance 25
 # The register rows are 7 um tall. At 6 um the input register rows could not take their hold buffers at
 # FLOWS = 128 and detailed placement fell 36 sites short.
 set register_row_height 7.0
-set link_store_banks 3.0
+set link_store_banks 4.0
 
 # power grid
 set rail_width 0.018
