@@ -72,8 +72,8 @@
         "plusargs": "+test=mbist_fault +mem_fault=tb.dut.u_slice3.u_bucket.g_bank[2].u_mem.u_macro"
       },
       {
-        "name": "test=mbist_fault,counter",
-        "plusargs": "+test=mbist_fault +mem_fault=tb.dut.u_counters1.u_mem.u_macro"
+        "name": "test=mbist_fault,link",
+        "plusargs": "+test=mbist_fault +mem_fault=tb.dut.u_slice1.u_link_store.u_mem.u_macro"
       }
     ]
   },
