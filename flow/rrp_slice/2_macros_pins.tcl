@@ -58,8 +58,10 @@ foreach inst $buckets corner {low_west low_east high_west high_east} {
 }
 
 # link store
-# It sits in the column between the third and fourth banks. At mid-height it met the densest crossing of the
-# column, where the write bus's middle stage and the merge of the data halves stand.
+# It sits at the north end of the column, across the top of the fourth banks, under the release register.
+# Fewer wires cross the column there than anywhere below (about 2,500 against 3,100 at global route), and the
+# macro takes 8.4 um of M3 out of the column. At mid-height, and later between the third and fourth banks, it
+# stood in the densest crossing.
 set link [instances_of $link_master]
 if {[llength $link] != 1} { error "expected 1 $link_master, found [llength $link]" }
 set link_master_obj [[lindex $link 0] getMaster]
