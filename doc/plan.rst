@@ -88,6 +88,14 @@ e[7:6], word e[5:0]. The macros are single-port, so a bank reads or writes in
 a cycle, never both, and the ingress keeps its writes out of the bank that the
 release reads.
 
+The read data of the four banks meets in a chain, one AND-OR cell a bank and
+bit: bank 0's word gated by its select, then each bank above adds its own
+gated word, and bank 3's cell drives the output register at the north edge.
+The select is a one-hot register, loaded with each read. The chain lets one
+word pass each bank on its way north, where a tree of muxes sent two words
+past the upper banks. Its cells are instantiated so that synthesis keeps
+the chain (``runs/slice_read_chain.rst``).
+
 Link store
 ~~~~~~~~~~
 
@@ -816,8 +824,9 @@ In a slice the west data stack is mirrored (MY) so that its pins, which the
 macro has on one edge, face east into the logic column. The east stack keeps
 R0 and faces west. Banks run from south to north, bank 0 at the bottom. The
 bucket banks sit at the column's edges, banks 0 and 1 under the data stacks
-and banks 2 and 3 above them, and the link store sits in the middle of the
-column. The input register row is at the south edge and the output register
+and banks 2 and 3 above them, and the link store sits at the north end of
+the column, across the top of the fourth data banks, where the fewest wires
+cross the column. The input register row is at the south edge and the output register
 row at the north edge, and the column between the stacks holds the flow
 table, search and bucket logic. The low 256 data bits enter and leave over the
 west stack and the high 256 over the east stack, on M5, so that each half
@@ -973,3 +982,13 @@ FLOWS                        128
 cells a slice (synthesis)    74,601
 cells of the top's own logic 53,208 (synthesis)
 ===========================  ==========================
+
+Changes after freeze:
+
+* Commit f66247e, for the router's report of the slice at 64% (about 6,000
+  violations left in the middle of the logic column, ``runs/slice_route_128.rst``):
+  the read data of the data store merges in a chain of instantiated AND-OR
+  cells, one a bank and bit, in place of a 4-to-1 mux after the banks; the
+  bank select is a one-hot register in place of a binary one. The slice then
+  has 75,903 cells after synthesis and is 138.672 um wide (one die step
+  more), and its router left 206 violations (``runs/slice_read_chain.rst``).

@@ -74,4 +74,21 @@ f847f44   128    slice, chained   global     n/a         n/a   n/a   206       n
                  450 ps
 84dd098   128    top, frozen RTL  sign-off   +3.8 ps     0     +9.3  0         0      n/a         signoff_top.rst
                                   (flow ECO)                   ps
+83c1e79   128    slice, clean     routing    n/a         n/a   n/a   0         16.7k  n/a         slice_read_chain.rst
+                 build                                                           (round
+                                                                                 6, cut
+                                                                                 off)
+83c1e79   128    slice, link      global     +6.8 ps     0     +7.5  0         n/a    n/a         slice_read_chain.rst
+                 store north      route                        ps
+f66247e   128    slice, read      global     +0.2 ps     0     -8.2  0         n/a    n/a         slice_read_chain.rst
+                 chain, link      route                        ps
+                 store north
+f66247e   128    slice, read      ECO        +1.1 ps     0     +8.1  0         43     12,485 um2  slice_read_chain.rst
+                 chain, link                                   ps
+                 store north
+f66247e   128    slice, chain     routing    -2.8 ps     0     +8.0  0         737    n/a         slice_read_chain.rst
+                 and bucket                    (global                 ps
+                 straps                        route)
+5f0a3ff   128    top on the       ECO        +1.0 ps     0     +9.4  0         0      n/a         slice_read_chain.rst
+                 chained slice                                 ps
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
