@@ -990,5 +990,5 @@ Changes after freeze:
   the read data of the data store merges in a chain of instantiated AND-OR
   cells, one a bank and bit, in place of a 4-to-1 mux after the banks; the
   bank select is a one-hot register in place of a binary one. The slice then
-  has 75,903 cells after synthesis and is 138.672 um wide (one die step
+  has 75,890 cells after synthesis and is 138.672 um wide (one die step
   more), and its router left 206 violations (``runs/slice_read_chain.rst``).

@@ -91,4 +91,6 @@ f66247e   128    slice, chain     routing    -2.8 ps     0     +8.0  0         7
                  straps                        route)
 5f0a3ff   128    top on the       ECO        +1.0 ps     0     +9.4  0         0      n/a         slice_read_chain.rst
                  chained slice                                 ps
+5f0a3ff   128    slice, whole     sign-off   +10.6 ps    0     +7.5  0         40     12,396 um2  signoff_slice_chain.rst
+                 run                                           ps
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
