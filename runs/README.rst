@@ -93,4 +93,8 @@ f66247e   128    slice, chain     routing    -2.8 ps     0     +8.0  0         7
                  chained slice                                 ps
 5f0a3ff   128    slice, whole     sign-off   +10.6 ps    0     +7.5  0         40     12,396 um2  signoff_slice_chain.rst
                  run                                           ps
+78dbf57   128    top, CI          routed     +14.6 ps    0     +2.9  0         0      14,205 um2  ci_78dbf57.rst
+                                  checks                       ps
+5f0a3ff   128    top, whole run   sign-off   n/a         n/a   n/a   0         n/a    n/a         signoff_top_chain.rst
+                 (partial)
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
