@@ -21,8 +21,10 @@ routed-top          FAIL     5387 s    only on the open item for the top's minim
 ==================  =======  ========  ==============================================
 
 The open items for the top's minimum period and for flat timing were taken
-out in commit d74beb9, and no CI run has been made since; the top's whole
-run (``signoff_top_chain.rst``) judges the slack check with the new list.
+out in commit d74beb9. ``make routed-top`` then ran again on the same build
+with the new list and passed all five of its checks (slack 42 of 42 items,
+routing 6 of 6), ending SIGNOFF PARTIAL; the whole CI has not run again
+since.
 The routed top's figures in this run: setup +14.6 ps, hold +2.9 ps, 14,205
 um2 of the top's own cells. In the clean CI run of an earlier commit
 (``ci_clean_d0d7e70.rst``), alone on the machine, the whole CI took 102
