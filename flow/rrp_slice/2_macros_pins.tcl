@@ -70,6 +70,15 @@ set link_y [snap [expr {[dict get $stack data_bottom] + $link_store_banks * [dic
     - [microns [$link_master_obj getHeight]] / 2}] 0.048]
 place_macro -macro_name [[lindex $link 0] getName] -location [list $link_x $link_y] -orientation R0 -exact
 
+# The link store's pins are 24 nm squares on its west edge, and its own M4 supply stripes begin 48 nm inside
+# that edge, one M4 track above or below a pin. Where the router dropped a via from M5 onto a pin, the via's
+# landing ran past the pin toward those stripes: 37 of the routed slice's 40 violations, and two of its LVS
+# shorts. M5 over the macro's edge, up to where its M4 obstruction begins, is closed, so that the router
+# reaches these pins on M4 from the west.
+set link_box [[lindex $link 0] getBBox]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [$link_box xMin] [$link_box yMin] \
+    [expr {[$link_box xMin] + [dbu $link_pin_edge]}] [$link_box yMax]
+
 foreach inst [concat $data $buckets $link] {
     $inst setPlacementStatus FIRM
 }

@@ -27,6 +27,8 @@ set tap_distance 25
 # FLOWS = 128 and detailed placement fell 36 sites short.
 set register_row_height 7.0
 set link_store_banks 4.0
+# the link store's edge up to its M4 obstruction, closed on M5 over its pins
+set link_pin_edge 0.1
 
 # power grid
 set rail_width 0.018
