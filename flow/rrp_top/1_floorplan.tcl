@@ -24,8 +24,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The top's own cells sit in the strip and in a band of rows under the slices, which holds the buffers of the
 # south ports. Beside the slices only a short row in each channel stays, clear of the slices' halos, since the
-# placement check indexes rows by their height above the core's bottom and stops on a gap. A blockage keeps
-# every cell out of the channels.
+# placement check indexes rows by their height above the core's bottom and stops on a gap. Once the taps
+# stand, blockages keep every other cell out of the channels (the macro stage).
 set band_top [expr {$slice_gap - $slice_halo}]
 set strip_bottom [expr {$slice_gap + $slice_height + $slice_halo}]
 set block [ord::get_db_block]
@@ -53,9 +53,6 @@ foreach row [$block getRows] {
     }
     incr cut_rows
 }
-set blockage_bottom [expr {ceil($band_top / $row_height) * $row_height}]
-set blockage_top [expr {floor($strip_bottom / $row_height) * $row_height}]
-odb::dbBlockage_create $block [$core xMin] [dbu $blockage_bottom] [$core xMax] [dbu $blockage_top]
 
 set report [open $out/1_floorplan.rpt w]
 puts $report [format "die %.3f x %.3f um (%.2f to 1)" $die_width $die_height [expr {$die_width / $die_height}]]

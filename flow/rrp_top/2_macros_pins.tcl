@@ -47,19 +47,45 @@ foreach inst $counters {
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The short rows in the channels hold no cells, so the end caps that tapcell put there go again.
-set channel_bottom [expr {$slice_gap - $slice_halo}]
-set channel_top [expr {$slice_gap + $slice_height + $slice_halo}]
-set channel_caps 0
+# The short rows in the channels hold no other cell, but they keep their end caps, so that every row has its
+# taps. A blockage over each such row covers the sites between its taps: the placement check rejects a fixed
+# cell under a blockage.
+set taps_by_row [dict create]
 foreach inst [$block getInsts] {
-    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-    set y [microns [lindex [$inst getLocation] 1]]
-    if {$y >= $channel_bottom && $y < $channel_top} {
-        odb::dbInst_destroy $inst
-        incr channel_caps
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        dict lappend taps_by_row [lindex [$inst getLocation] 1] $inst
     }
 }
-puts "end caps taken out of the channels: $channel_caps"
+set channel_blockages 0
+foreach row [$block getRows] {
+    if {![string match *_channel* [$row getName]]} continue
+    set box [$row getBBox]
+    set free_from [$box xMin]
+    set taps {}
+    if {[dict exists $taps_by_row [$box yMin]]} {
+        foreach tap [dict get $taps_by_row [$box yMin]] {
+            lappend taps [list [lindex [$tap getLocation] 0] $tap]
+        }
+    }
+    set taps [lmap pair [lsort -integer -index 0 $taps] {lindex $pair 1}]
+    foreach tap [concat $taps {{}}] {
+        if {$tap eq ""} {
+            set free_to [$box xMax]
+        } else {
+            set tap_box [$tap getBBox]
+            if {[$tap_box xMax] <= [$box xMin] || [$tap_box xMin] >= [$box xMax]} continue
+            set free_to [$tap_box xMin]
+        }
+        if {$free_to > $free_from} {
+            odb::dbBlockage_create $block $free_from [$box yMin] $free_to [$box yMax]
+            incr channel_blockages
+        }
+        if {$tap ne ""} {
+            set free_from [expr {max($free_from, [$tap_box xMax])}]
+        }
+    }
+}
+puts "blockages between the channels' taps: $channel_blockages"
 
 # pins of the slices' own ports
 # Memory controller and write bus ports go straight to a slice, so each top pin stands on the same track
