@@ -19,8 +19,12 @@ puts $file "before"
 close $file
 report_corners $report $tree_clocks {SS FF}
 
-# Slew and capacitance are counted with the scan enable's case lifted, so that its tree is counted too.
+# Sign-off's extraction read the top's worst input path 4 ps worse than this stage did (+3.2 against -1.0 ps),
+# so a setup slack under the level's margin counts as a miss, and the repair keeps that margin.
+set worst_setup [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack_scene $scene max}]]
 set misses [dict create setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]]
+dict set misses setup_margin [expr {$worst_setup * 1e12 < $setup_margin}]
+# Slew and capacitance are counted with the scan enable's case lifted, so that its tree is counted too.
 unset_case_analysis [get_ports scan_en]
 dict set misses slew [sta::max_slew_violation_count]
 dict set misses capacitance [sta::max_capacitance_violation_count]
@@ -44,7 +48,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     global_route -start_incremental
     repair_design_with_scan $slew_margin
     buffer_bare_ports $port_buffer
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
     set_dont_use $hold_cells
