@@ -1231,27 +1231,30 @@ module tb;
     read_counts(2);
   endtask
 
-  // Two paced flows in every slice, whose bucket words share their banks
+  // Three paced flows in every slice, whose bucket words share their banks
   // with flows that keep ample buckets. Each gets a backlog longer than its
   // bucket pays out over the window. It must release at its rate, and the
-  // model holds it to its bucket.
+  // model holds it to its bucket. The third has a burst of one, so that
+  // every refill grants it a single release and it never leaves in two
+  // cycles in a row.
+  localparam int PACED_FLOWS = 3;
   localparam int PACED_BACKLOG = 32;
   localparam int PACED_WINDOW = 1280;
 
   task automatic paced_flows();
-    logic [7:0] paced [2];
-    int paced_rate [2];
-    int paced_burst [2];
-    longint start [4][2];
+    logic [7:0] paced [PACED_FLOWS];
+    int paced_rate [PACED_FLOWS];
+    int paced_burst [PACED_FLOWS];
+    longint start [4][PACED_FLOWS];
     longint count;
     longint ticks;
     longint window_start;
-    paced = '{8'h1C, 8'h4B};
-    paced_rate = '{1, 2};
-    paced_burst = '{3, 5};
+    paced = '{8'h1C, 8'h4B, 8'h54};
+    paced_rate = '{1, 2, 1};
+    paced_burst = '{3, 5, 1};
 
     for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < PACED_FLOWS; i++) begin
         ahb_write(bucket_addr(s, paced[i], FIELD_TOKENS), 32'd0);
         ahb_write(bucket_addr(s, paced[i], FIELD_RATE), paced_rate[i]);
         ahb_write(bucket_addr(s, paced[i], FIELD_BURST), paced_burst[i]);
@@ -1261,7 +1264,7 @@ module tb;
 
     window_start = cycle;
     for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < PACED_FLOWS; i++) begin
         start[s][i] = u_model.flow_released[s][paced[i]];
         repeat (PACED_BACKLOG) script[s].push_back(paced[i]);
       end
@@ -1277,7 +1280,7 @@ module tb;
     ticks = (cycle - window_start) / 128;
 
     for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < PACED_FLOWS; i++) begin
         count = u_model.flow_released[s][paced[i]] - start[s][i];
         $display("ahb: slice %0d flow %02h at rate %0d, burst %0d released %0d over %0d ticks", s, paced[i],
                  paced_rate[i], paced_burst[i], count, ticks);
@@ -1289,7 +1292,7 @@ module tb;
     end
 
     for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < PACED_FLOWS; i++) begin
         ahb_write(bucket_addr(s, paced[i], FIELD_RATE), 32'd100);
         ahb_write(bucket_addr(s, paced[i], FIELD_BURST), 32'd100);
       end
