@@ -1300,6 +1300,38 @@ module tb;
     drain(600);
   endtask
 
+  // The four flows of one bucket word are refilled in the same cycle, so with
+  // one token a tick each they become eligible together, and only the age
+  // order inside their group of four tells their heads apart. Heads queued
+  // three age steps apart, in rising and then falling flow order, must leave
+  // oldest first at every tick. Each slice takes a logical device whose host
+  // port no other slice uses here.
+  localparam int WORD_ROUNDS = 8;
+  localparam int WORD_SPACING = 24;
+
+  task automatic word_order();
+    logic [3:0] device [4];
+    device = '{4'd5, 4'd6, 4'd7, 4'd0};
+    ahb_write(ADDR_CTRL, 32'd0);
+    wait_cycles(40);
+    for (int round = 0; round < WORD_ROUNDS; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        int group;
+        group = (round < WORD_ROUNDS / 2) ? i : 3 - i;
+        for (int s = 0; s < 4; s++) begin
+          script[s].push_back({device[s], group[3:0]});
+        end
+        traffic_all(TRAFFIC_SCRIPT, 100);
+        wait_cycles(WORD_SPACING);
+      end
+    end
+    check_order = 1'b1;
+    ahb_write(ADDR_CTRL, 32'd1);
+    wait_cycles(WORD_ROUNDS * 128 + 100);
+    drain(200);
+    check_order = 1'b0;
+  endtask
+
   // Registers, sizes, counters, credits and buckets
   task automatic run_ahb();
     logic [31:0] value;
@@ -1310,7 +1342,7 @@ module tb;
     longint start_capped [4];
     longint window_start;
     longint ticks;
-    run_cycles = 16000;
+    run_cycles = 20000;
 
     // Reset values
     power_up();
@@ -1503,6 +1535,8 @@ module tb;
       drain(1200);
     end
     $display("ahb: every flow paid one token a tick by cycle %0d", cycle);
+    word_order();
+    $display("ahb: flows of one bucket word left oldest first by cycle %0d", cycle);
 
     // Core-side accesses during rst_n get ERROR and change nothing
     #0.29;
