@@ -995,10 +995,12 @@ module tb;
   endfunction
 
   localparam int FULL_TURNS = 24;
+  localparam int AGED_TURNS = 7;
+  localparam int AGED_HOLD = 1700;
 
   task automatic run_nearfull();
     logic ready_dropped;
-    run_cycles = 16000;
+    run_cycles = 20000;
     mix = 32'd1;
     setup(128, MAP_DEFAULT, 32'h0202_0202);
 
@@ -1064,6 +1066,23 @@ module tb;
     while (script[0].size() + script[1].size() + script[2].size() + script[3].size() > 0) begin
       @(posedge clk);
     end
+    drain(600);
+
+    // A buffer queued at once and held while pacing is off, so that the ages
+    // of heads and successors alike reach the upper quarter of their range
+    // (past 191 steps) and approach saturation. It must still drain oldest
+    // first.
+    ahb_write(ADDR_CTRL, 32'd0);
+    wait_cycles(40);
+    for (int s = 0; s < 4; s++) begin
+      script[s].delete();
+      for (int i = 0; i < AGED_TURNS * flow_list[s].size(); i++) begin
+        script[s].push_back(flow_list[s][i % flow_list[s].size()]);
+      end
+    end
+    traffic_all(TRAFFIC_SCRIPT, 100);
+    wait_cycles(AGED_HOLD);
+    ahb_write(ADDR_CTRL, 32'd1);
     drain(600);
     check_order = 1'b0;
   endtask
