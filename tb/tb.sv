@@ -1143,8 +1143,28 @@ module tb;
     wait_cycles(400);
   endtask
 
+  // One quiet rst_n pulse, counting the edges of clk from its end to mc0_ready
+  task automatic ready_edges(input logic test, output int edges);
+    test_mode = test;
+    @(posedge clk);
+    #0.29;
+    rst_n = 1'b0;
+    wait_cycles(8);
+    #0.31;
+    rst_n = 1'b1;
+    edges = 0;
+    while (mc_ready[0] !== 1'b1 && edges < 400) begin
+      @(posedge clk);
+      edges = edges + 1;
+    end
+    wait_core_ready();
+    test_mode = 1'b0;
+  endtask
+
   // rst_n alone, during traffic and during core-side accesses
   task automatic run_rst_core();
+    int edges_functional;
+    int edges_test;
     run_cycles = 16000;
     wbus_random = 1'b1;
     setup(128, MAP_REVERSED, 32'h0C0C_0C0C);
@@ -1161,6 +1181,16 @@ module tb;
     rst_core_pulse(1'b1);
     drain(500);
     read_counts(2);
+
+    // Test mode takes rst_n around the two synchronizer stages, so the core
+    // leaves reset two edges sooner.
+    ready_edges(1'b0, edges_functional);
+    ready_edges(1'b1, edges_test);
+    $display("rst_n end to mc0_ready: %0d edges of clk in functional mode, %0d in test mode", edges_functional, edges_test);
+    if (edges_test != edges_functional - 2) begin
+      bench_fail($sformatf("mc0_ready rose %0d edges after rst_n in test mode and %0d in functional mode, two fewer expected",
+                           edges_test, edges_functional));
+    end
   endtask
 
   // hresetn alone, during traffic and during core-side accesses
