@@ -73,11 +73,12 @@ f847f44   128    slice, chained   global     n/a         n/a   n/a   206       n
                  RTL, mc_flow at                               ps
                  450 ps
 84dd098   128    top, frozen RTL  sign-off   +3.8 ps     0     +9.3  0         0      n/a         signoff_top.rst
-                                  (flow ECO)                   ps
+                                  (ECO)                        ps
 83c1e79   128    slice, clean     routing    n/a         n/a   n/a   0         16.7k  n/a         slice_read_chain.rst
-                 build                                                           (round
-                                                                                 6, cut
-                                                                                 off)
+                 build                                                         (cut
+                                                                               off,
+                                                                               round
+                                                                               6)
 83c1e79   128    slice, link      global     +6.8 ps     0     +7.5  0         n/a    n/a         slice_read_chain.rst
                  store north      route                        ps
 f66247e   128    slice, read      global     +0.2 ps     0     -8.2  0         n/a    n/a         slice_read_chain.rst
@@ -97,4 +98,13 @@ f66247e   128    slice, chain     routing    -2.8 ps     0     +8.0  0         7
                                   checks                       ps
 5f0a3ff   128    top, whole run   sign-off   n/a         n/a   n/a   0         n/a    n/a         signoff_top_chain.rst
                  (partial)
+78dbf57   128    top, whole run   sign-off   n/a         n/a   n/a   0         n/a    n/a         signoff_top_chain.rst
+                 (partial, 23
+                 checks passed)
+2860a67   128    slice, link      ECO        +10.4 ps    0     +7.6  0         0      n/a         slice_link_edge.rst
+                 store M5 edge                                 ps
+2860a67   128    top, channel     ECO        +4.5 ps     0     +7.7  0         0      n/a         slice_link_edge.rst
+                 end caps                                      ps
+2860a67   128    top, routed      sign-off   -0.8 ps     -0.8  n/a   0         0      n/a         slice_link_edge.rst
+                 checks                                  ps
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================

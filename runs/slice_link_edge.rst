@@ -35,6 +35,17 @@ setup at SS / hold at FF, ECO stage    +1.1 / +8.1 ps      +10.4 / +7.6 ps
 flow's slew misses at SS, ECO stage    41                  4
 =====================================  ==================  ==================
 
+The ECO stage now also counts a setup slack under the level's 5 ps margin
+as a miss and repairs to that margin, since sign-off's routed check of the
+top on this build first read one input path at -1.0 ps where the flow had
+read +3.2 ps. With it the flow reads +4.5 ps there, and sign-off still
+-0.8 ps (``mc1_flow[7]`` into slice 1, through a port buffer that hold
+repair left as an HB1xp67); that miss is an open item. The build of
+commit 2860a67 also passed the early runs, the floorplan checks, both
+equivalence checks, scan shift through every chain and flat timing (setup
++6.0 ps at SS, hold +7.6 ps at FF, skew 29.6 ps within a slice and 40.0 ps
+across).
+
 The routing and LVS figures are from ``signoff run --only routing,lvs`` on
 the new build, which failed only because the open items for routing and
 LVS had nothing left under them; both items were removed. The top on the
