@@ -44,7 +44,8 @@ check_power_grid -net VSS
 
 # bumps
 # A bump is a 16 um pad on a 50 um grid, VDD and VSS alternating. It feeds the M9 straps of its own net
-# that pass under it, one feed point a strap, at the pad's centre.
+# that pass under it along the whole pad, so each strap gets a feed point every feed_step um of its length
+# under the pad, not one at the centre, which crowded the current into one node a strap.
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
@@ -70,8 +71,10 @@ foreach net_name {VDD VSS} {
             set y [expr {($row + 0.5) * $bump_pitch}]
             dict incr bump_count $net_name
             foreach centre [lsort -real -unique $straps] {
-                if {abs($centre - $x) <= $pad_size / 2} {
-                    lappend points [format {["M9", %.3f, %.3f]} $centre $y]
+                if {abs($centre - $x) > $pad_size / 2} continue
+                for {set step 0} {($step + 1) * $feed_step <= $pad_size} {incr step} {
+                    set along [expr {$y - $pad_size / 2 + ($step + 0.5) * $feed_step}]
+                    lappend points [format {["M9", %.3f, %.3f]} $centre $along]
                 }
             }
         }

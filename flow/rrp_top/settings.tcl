@@ -27,10 +27,13 @@ set rail_pitch 0.54
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_straps {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0}
-set m8_straps {-width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0}
-set m9_straps {-width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0}
+# M8 and M9 carry only power, so they are as dense as the deck lets them be: 1 um of space between long
+# edges, and under its 2 um maximum width. A 16 um pad then covers three or four straps of its net.
+set m8_straps {-width 1.44 -spacing 1.06 -pitch 5.0 -offset 2.0}
+set m9_straps {-width 1.44 -spacing 1.06 -pitch 5.0 -offset 2.0}
 set bump_pitch 50.0
 set pad_size 16.0
+set feed_step 4.0
 
 # routing
 set signal_layers M2-M7
@@ -58,7 +61,9 @@ set memory_clock_pins {clk wclk rclk}
 set memory_clock_buffer BUFx16f_ASAP7_75t_L
 
 # timing repair
-set setup_margin 5
+# Sign-off's extraction reads the top's input paths into the slices 4 to 5 ps slower than the flow's, so
+# repair keeps 10 ps of setup.
+set setup_margin 10
 set hold_margin 6
 set hold_buffer_percent 20
 # Repair keeps 10% off every slew limit: sign-off's own extraction read slews up to 3% above the flow's.
