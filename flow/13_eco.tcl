@@ -36,6 +36,9 @@ close $file
 
 if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     set block [ord::get_db_block]
+    set drive_ladder(BUF) {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
+    set drive_ladder(INV) {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    set trade_buffers {BUFx2 BUFx3 BUFx4 BUFx6f HB1xp67 HB2xp67}
 
     # Each cell's master and place before the repair, so that the nets of new, resized or moved cells can be
     # found afterwards.
@@ -43,6 +46,92 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
+
+    # Repair estimates a long wire well under its extracted load (a BUFx2 on 54 um of M5 in the slice reached
+    # 346 ps at its flop against 320), so each buffer or inverter that drives a pin still over its slew limit on
+    # the extracted wires is first given at least twice its drive.
+    unset_case_analysis [get_ports scan_en]
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set_case_analysis 0 [get_ports scan_en]
+    set upsized {}
+    set clock_nets {}
+    foreach clock_net [get_nets -quiet -of_objects [get_pins -quiet -hierarchical */CLK]] {
+        lappend clock_nets [$block findNet [get_full_name $clock_net]]
+    }
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [$block findInst [get_full_name [$driver instance]]]
+            set master [[$inst getMaster] getName]
+            if {[[$inst findITerm [get_property $driver lib_pin_name]] getNet] in $clock_nets} continue
+            if {![regexp {^(BUF|INV)x(p?)(\d+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $master -> kind fraction drive suffix]} {
+                continue
+            }
+            if {$fraction ne ""} {
+                set drive 0.5
+            }
+            foreach target $drive_ladder($kind) {
+                regexp {x(\d+)} $target -> strength
+                set stronger [[ord::get_db] findMaster ${target}_$suffix]
+                if {$strength >= 2 * $drive && $stronger ne "NULL"} {
+                    $inst swapMaster $stronger
+                    lappend upsized "[$inst getName] $master ${target}_$suffix"
+                    break
+                }
+            }
+        }
+    }
+    set file [open $report a]
+    puts $file "drivers upsized for slew: [llength $upsized]"
+    foreach entry $upsized {
+        puts $file "  $entry"
+    }
+    close $file
+
+    # Hold repair puts a delay cell on a path whenever one corner asks for it, and setup repair never takes it
+    # back. On the top's input paths into the slices an HB1xp67 of 52 ps at SS stood where FF had 22 ps of hold
+    # to spare. On each path still under the setup margin, each buffer is given the master that most improves
+    # setup while its endpoint's hold, and the worst hold anywhere, stay above the hold margin.
+    set worst_hold [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack_scene $scene min}]]
+    set hold_floor [expr {min($worst_hold * 1e12, $hold_margin)}]
+    set traded {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                     -slack_max $setup_margin] {
+        set endpoint [$end pin]
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} continue
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUFx\d+f?|HB\dxp67)_(ASAP7_75t_[A-Z]+)$} $master -> kind suffix]} continue
+            set best $master
+            set best_setup [get_property $endpoint slack_max]
+            foreach candidate $trade_buffers {
+                set other [[ord::get_db] findMaster ${candidate}_$suffix]
+                if {$other eq "NULL" || "${candidate}_$suffix" eq $master} continue
+                $inst swapMaster $other
+                set setup [get_property $endpoint slack_max]
+                set hold [get_property $endpoint slack_min]
+                set anywhere [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack_scene $scene min}]]
+                if {$setup > $best_setup + 0.5 && $hold >= $hold_margin && $anywhere * 1e12 >= $hold_floor} {
+                    set best ${candidate}_$suffix
+                    set best_setup $setup
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $best]
+            if {$best ne $master} {
+                lappend traded "[$inst getName] $master $best"
+            }
+        }
+    }
+    set file [open $report a]
+    puts $file "buffers traded for setup: [llength $traded]"
+    foreach entry $traded {
+        puts $file "  $entry"
+    }
+    close $file
 
     remove_fillers
     global_route -start_incremental
