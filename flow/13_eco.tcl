@@ -54,6 +54,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     with_output_to_variable violators {report_check_types -max_slew -violators}
     set_case_analysis 0 [get_ports scan_en]
     set upsized {}
+    set kept {}
     set clock_nets {}
     foreach clock_net [get_nets -quiet -of_objects [get_pins -quiet -hierarchical */CLK]] {
         lappend clock_nets [$block findNet [get_full_name $clock_net]]
@@ -78,6 +79,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
                 if {$strength >= 2 * $drive && $stronger ne "NULL"} {
                     $inst swapMaster $stronger
                     lappend upsized "[$inst getName] $master ${target}_$suffix"
+                    lappend kept [get_cells [get_full_name [$driver instance]]] $net
                     break
                 }
             }
@@ -89,6 +91,11 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
         puts $file "  $entry"
     }
     close $file
+    # Repair would size these back and buffer their nets on its own estimate, as it did before (the slice's
+    # miss came back at 323 ps), so they are kept out of it.
+    if {[llength $kept]} {
+        set_dont_touch $kept
+    }
 
     # Hold repair puts a delay cell on a path whenever one corner asks for it, and setup repair never takes it
     # back. On the top's input paths into the slices an HB1xp67 of 52 ps at SS stood where FF had 22 ps of hold
@@ -141,6 +148,9 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
     set_dont_use $hold_cells
+    if {[llength $kept]} {
+        unset_dont_touch $kept
+    }
     detailed_placement
     check_placement
 
