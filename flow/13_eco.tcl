@@ -115,8 +115,9 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
             set master [[$inst getMaster] getName]
             if {![regexp {^(BUFx\d+f?|HB\dxp67)_(ASAP7_75t_[A-Z]+)$} $master -> kind suffix]} continue
             if {![string match HB* $master] && ![string match hold* [$inst getName]]} continue
-            set best $master
             set setup_before [get_property $endpoint slack_max]
+            if {$setup_before >= $setup_margin} break
+            set best $master
             foreach candidate $trade_buffers {
                 set other [[ord::get_db] findMaster ${candidate}_$suffix]
                 if {$other eq "NULL" || "${candidate}_$suffix" eq $master} continue
@@ -153,7 +154,31 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     if {[llength $kept]} {
         unset_dont_touch $kept
     }
-    detailed_placement
+    # After a setup trade, only new and resized cells move in legalization, so that the wires of the rest stay
+    # as they were routed. The top's 2,942 trades had otherwise moved enough cells to reroute 11,592 nets,
+    # which left its worst setup at -37.9 ps. Where they find no room that way, everything may move.
+    set locked {}
+    if {[llength $traded]} {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+            if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+    }
+    set legalized [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set file [open $report a]
+    puts $file "cells locked in legalization: [llength $locked]"
+    if {$legalized != 0} {
+        puts $file "legalization with them locked failed, so every cell could move: $message"
+        detailed_placement
+    }
+    close $file
     check_placement
 
     set touched {}
