@@ -38,7 +38,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     set block [ord::get_db_block]
     set drive_ladder(BUF) {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
     set drive_ladder(INV) {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
-    set trade_buffers {BUFx6f BUFx4 BUFx2 HB1xp67}
+    set trade_buffers {BUFx2 BUFx4 BUFx6f HB1xp67}
 
     # Each cell's master and place before the repair, so that the nets of new, resized or moved cells can be
     # found afterwards.
@@ -99,13 +99,13 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
 
     # Hold repair puts a delay cell on a path whenever one corner asks for it, and setup repair never takes it
     # back. On the top's input paths into the slices an HB1xp67 of 52 ps at SS stood where FF had 22 ps of hold
-    # to spare. On each path still under the setup margin, each delay cell or hold buffer is given the fastest
-    # master that improves setup while its endpoint's hold, and the worst hold anywhere, stay above the hold
+    # to spare. On each path still under the setup margin, each delay cell or hold buffer is given the master
+    # that most improves setup while its endpoint's hold, and the worst hold anywhere, stay above the hold
     # margin.
     set worst_hold [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack_scene $scene min}]]
     set hold_floor [expr {min($worst_hold * 1e12, $hold_margin)}]
     set traded {}
-    foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                      -slack_max $setup_margin] {
         set endpoint [$end pin]
         foreach pin [[$end path] pins] {
@@ -115,9 +115,8 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
             set master [[$inst getMaster] getName]
             if {![regexp {^(BUFx\d+f?|HB\dxp67)_(ASAP7_75t_[A-Z]+)$} $master -> kind suffix]} continue
             if {![string match HB* $master] && ![string match hold* [$inst getName]]} continue
-            set setup_before [get_property $endpoint slack_max]
-            if {$setup_before >= $setup_margin} break
             set best $master
+            set best_setup [get_property $endpoint slack_max]
             foreach candidate $trade_buffers {
                 set other [[ord::get_db] findMaster ${candidate}_$suffix]
                 if {$other eq "NULL" || "${candidate}_$suffix" eq $master} continue
@@ -125,9 +124,9 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
                 set setup [get_property $endpoint slack_max]
                 set hold [get_property $endpoint slack_min]
                 set anywhere [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack_scene $scene min}]]
-                if {$setup > $setup_before + 0.5 && $hold >= $hold_margin && $anywhere * 1e12 >= $hold_floor} {
+                if {$setup > $best_setup + 0.5 && $hold >= $hold_margin && $anywhere * 1e12 >= $hold_floor} {
                     set best ${candidate}_$suffix
-                    break
+                    set best_setup $setup
                 }
             }
             $inst swapMaster [[ord::get_db] findMaster $best]
@@ -154,31 +153,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     if {[llength $kept]} {
         unset_dont_touch $kept
     }
-    # After a setup trade, only new and resized cells move in legalization, so that the wires of the rest stay
-    # as they were routed. The top's 2,942 trades had otherwise moved enough cells to reroute 11,592 nets,
-    # which left its worst setup at -37.9 ps. Where they find no room that way, everything may move.
-    set locked {}
-    if {[llength $traded]} {
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-            if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-    }
-    set legalized [catch {detailed_placement} message]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set file [open $report a]
-    puts $file "cells locked in legalization: [llength $locked]"
-    if {$legalized != 0} {
-        puts $file "legalization with them locked failed, so every cell could move: $message"
-        detailed_placement
-    }
-    close $file
+    detailed_placement
     check_placement
 
     set touched {}
