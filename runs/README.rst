@@ -107,4 +107,16 @@ f66247e   128    slice, chain     routing    -2.8 ps     0     +8.0  0         7
                  end caps                                      ps
 2860a67   128    top, routed      sign-off   -0.8 ps     -0.8  n/a   0         0      n/a         slice_link_edge.rst
                  checks                                  ps
+719479e   128    top, dense M8    ECO        +5.4 ps     0     +6.1  0         0      n/a         top_grid_dense.rst
+                 and M9 grid                                   ps
+26735b7   128    slice, slew ECO  ECO        +10.5 ps    0     +7.6  0         0      n/a         signoff_slice_eco.rst
+                                                               ps
+26735b7   128    slice, whole     sign-off   +15.8 ps    0     +5.6  0         0      12,371 um2  signoff_slice_eco.rst
+                 run                                           ps
+26735b7   128    top, delay cell  ECO        -11.6 ps    -27   +7.6  0         0      n/a         top_eco_trade.rst
+                 trade                                   ps    ps
+47d6c1e   128    top, trade on    ECO        -37.9 ps    -575  +7.6  0         0      n/a         top_eco_trade.rst
+                 2,000 paths                             ps    ps
+d6cb7ba   128    top, locked      ECO        -34.4 ps    -1.8  +7.6  0         626    n/a         top_eco_trade.rst
+                 legalization                            ns    ps
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
