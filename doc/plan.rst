@@ -763,8 +763,8 @@ aspect      width / height                                       1.76
 area                                                             0.197 mm2
 ==========  ===================================================  ============
 
-The bump feed points in the top's sign-off configuration are still those of
-the FLOWS = 144 die. The 55% slice of the diagnosis would make the die 660.5
+The bump feed points in the top's sign-off configuration are copied from the
+top's power grid stage for this die. The 55% slice of the diagnosis would make the die 660.5
 um wide, 1.98 to 1. The three channels between slices are 11.664 um wide,
 within the 12 um allowed and on the placement grid. They carry no signals,
 because a slice has pins only on its north and south edges, and hold no cells.
@@ -913,6 +913,14 @@ onto the slices' M6 pins. Each bump is modelled as feed points on the M9
 straps under its pad, and an IR run on the first top floorplan sizes the mesh.
 Hot spots are expected over the crossbar and the bucket banks. They are
 cleared by added straps and vias and by spreading the clock buffers.
+
+The mesh that was built has M8 and M9 straps 1.44 um wide on a 5 um pitch, as
+dense as the deck's 1 um spacing between long edges and its 2 um maximum width
+allow, so a pad covers three or four straps of its net. Each of those straps
+gets a feed point every 4 um of its length under the pad. With straps 1.6 um
+wide on an 8 um pitch and one point a strap at the pad's centre, the top read
+2.45% on VDD; with this mesh it reads 1.72% on VDD and 1.78% on VSS (run record
+"Top grid: denser M8 and M9, feed points along the pads").
 
 
 Verification
