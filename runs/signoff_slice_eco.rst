@@ -63,7 +63,12 @@ Excerpts::
 The drop rose from 1.35% (build of 5f0a3ff) to 2.06% on VDD at one spot:
 ``_079951_``, an INVx4 on a write bus stage beside the link store, reads
 14.4 mV, while the next spots, at the lowest data banks' pin edges, the
-south output row and the bucket banks, read 8.3 to 9 mV, as before. Its
-supply path has not been read yet. The mean drop is 0.84 mV. The figures
+south output row and the bucket banks, read 8.3 to 9 mV, as before. The
+voltage file shows why: the rows east of the link store start at its halo
+(the end cap at x = 77.87 um), while the nearest M5 strap with a via stack
+onto the rails stands at x = 81.92 um (the one at 76.52 um lies west of the
+rows' start). So the rails' first 4 um are fed from one side, and the drop
+falls from 14.4 mV at x = 78.1 um to 11.1 mV at x = 79.9 um along that rail.
+The mean drop is 0.84 mV. The figures
 rest on the macros' typical-only views and are estimates. ``levels`` was
 not applicable at this level.
