@@ -119,4 +119,6 @@ f66247e   128    slice, chain     routing    -2.8 ps     0     +8.0  0         7
                  2,000 paths                             ps    ps
 d6cb7ba   128    top, locked      ECO        -34.4 ps    -1.8  +7.6  0         626    n/a         top_eco_trade.rst
                  legalization                            ns    ps
+26735b7   128    top, whole run   sign-off   +6.6 ps     0     -0.6  0         0      n/a         signoff_top_eco.rst
+                                                               ps
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================

@@ -52,7 +52,10 @@ route stages the setup margin too (``-setup_margin`` beside
 (FF hold -28.6 ps at global route), and after the ECO stage the top read
 setup +0.1 ps and hold -3.9 ps (TNS -7.5 ps); with the ECO stage's own hold
 repair left without the margin it read 0.0 and -3.8 ps. Neither form meets
-both. The paths run from the ports to the slices' pins through one to three
+both. Another trial that was not committed put a ``BUFx4`` (LVT) before
+each slice's clock pin once the tree stood, to clock the slices' registers
+nearer the top's own (flat timing has them 10 to 19 ps earlier at SS); after
+the ECO stage the top read setup -14.4 ps and hold -0.9 ps, no better. The paths run from the ports to the slices' pins through one to three
 buffers, and the window between the slice pin's hold time at FF and its
 setup time at SS is narrow against the top's tree latency, so the next step
 is to read that window per port and place the delay where it costs the
