@@ -3,13 +3,91 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/routed.tcl
 
 set clock_tree_built 1
-open_stage 12_final {SS FF}
-set_dont_use $dont_use
-
 # The extraction of stage 12 is read back rather than run here, because extract_parasitics drops the router's
-# patches from the database that this stage saves.
+# patches from the database that this stage saves. It is read before the constraints: read after them, the
+# input budgets counted from a register chosen on estimated wires, and the flow read the top's port paths into
+# the slices up to 18 ps away from sign-off's reading, in either direction.
+read_physical
+read_timing {SS FF}
+read_db $out/12_final.odb
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $out/12_final.spef
+}
+read_constraints
+set_dont_use $dont_use
+
+# Sign-off clocks the slices' clock pins about 11 ps later at FF than this stage reads them, on wires of the
+# same resistance and capacitance, while it counts the input budgets from a register 5 ps later, so it reads
+# the input paths from the top's ports into the slices 6 ps shorter on hold (mc3_flow[1]: +5.6 ps here, -0.55
+# ps there) and 7 to 9 ps longer on setup (mc3_flow[0]: +1.6 ps here, +10.3 ps there). Repair keeps
+# port_hold_margin of hold on these paths alone: each buffer of a path under it is given the master that
+# reaches the margin at the least setup, with setup kept at port_setup_floor or more, or else the one that
+# adds the most hold.
+proc trade_port_hold {} {
+    global port_hold_margin port_setup_floor report
+    if {![info exists port_hold_margin]} return
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach kind {BUFx2 BUFx3 HB1xp67} {
+        foreach vt {SL L R} {
+            lappend candidates ${kind}_ASAP7_75t_$vt
+        }
+    }
+    set traded {}
+    set missed {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                     -slack_max $port_hold_margin] {
+        set endpoint [$end pin]
+        set pins [[$end path] pins]
+        # The path's pins run from its endpoint back to its startpoint.
+        if {[$block findBTerm [get_full_name [lindex $pins end]]] eq "NULL" || [$endpoint instance] eq "NULL"} continue
+        set end_inst [$block findInst [get_full_name [$endpoint instance]]]
+        if {$end_inst eq "NULL" || ![[$end_inst getMaster] isBlock]} continue
+        foreach pin $pins {
+            if {[get_property $endpoint slack_min] >= $port_hold_margin} break
+            if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} continue
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_[A-Z]+$} $master]} continue
+            set best $master
+            set best_hold [get_property $endpoint slack_min]
+            set best_setup [get_property $endpoint slack_max]
+            foreach candidate $candidates {
+                set other [[ord::get_db] findMaster $candidate]
+                if {$other eq "NULL" || $candidate eq $master} continue
+                $inst swapMaster $other
+                set hold [get_property $endpoint slack_min]
+                set setup [get_property $endpoint slack_max]
+                if {$setup < $port_setup_floor} continue
+                set reaches [expr {$hold >= $port_hold_margin}]
+                set best_reaches [expr {$best_hold >= $port_hold_margin}]
+                if {($reaches && (!$best_reaches || $setup > $best_setup)) || (!$best_reaches && $hold > $best_hold)} {
+                    set best $candidate
+                    set best_hold $hold
+                    set best_setup $setup
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $best]
+            if {$best ne $master} {
+                lappend traded "[$inst getName] $master $best"
+            }
+        }
+        set hold [get_property $endpoint slack_min]
+        if {$hold < $port_hold_margin} {
+            lappend missed "[get_full_name $endpoint] [format %.1f $hold]"
+        }
+    }
+    set file [open $report a]
+    puts $file "buffers traded for port hold: [llength $traded]"
+    foreach entry $traded {
+        puts $file "  $entry"
+    }
+    puts $file "port paths still under the port hold margin: [llength $missed]"
+    foreach entry $missed {
+        puts $file "  $entry"
+    }
+    close $file
 }
 
 set report $out/13_eco.rpt
@@ -147,6 +225,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     repair_design_with_scan $slew_margin
     buffer_bare_ports $port_buffer
     repair_timing -setup -setup_margin $setup_margin
+    trade_port_hold
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
     set_dont_use $hold_cells

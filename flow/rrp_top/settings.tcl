@@ -65,6 +65,11 @@ set memory_clock_buffer BUFx16f_ASAP7_75t_L
 # repair keeps 10 ps of setup.
 set setup_margin 10
 set hold_margin 6
+# Sign-off reads the input paths from the top's ports into the slices 6 ps shorter on hold at FF, and 7 to 9 ps
+# longer on setup at SS, than the ECO stage does, so there these paths keep 10 ps of hold and may go to -4 ps
+# of setup.
+set port_hold_margin 10
+set port_setup_floor -4
 set hold_buffer_percent 20
 # Repair keeps 10% off every slew limit: sign-off's own extraction read slews up to 3% above the flow's.
 set slew_margin 10
