@@ -121,4 +121,21 @@ d6cb7ba   128    top, locked      ECO        -34.4 ps    -1.8  +7.6  0         6
                  legalization                            ns    ps
 26735b7   128    top, whole run   sign-off   +6.6 ps     0     -0.6  0         0      n/a         signoff_top_eco.rst
                                                                ps
+b5a36b1   128    slice, whole     sign-off   +15.8 ps    0     +5.6  0         0      12,371 um2  signoff_two_builds.rst
+                 run, rebuilt                                  ps
+b5a36b1   128    top, whole run   sign-off   +6.6 ps     0     -0.6  0         0      n/a         signoff_two_builds.rst
+                 (complete)                                    ps
+b5a36b1   128    top, wires       ECO        +4.5 ps     0     +4.6  0         0      n/a         top_port_hold.rst
+                 before the                                    ps
+                 constraints
+b5a36b1   128    top, same,       sign-off   +12.6 ps    0     -1.6  0         n/a    n/a         top_port_hold.rst
+                 slack only                                    ps
+b5a36b1   128    top, port hold   sign-off   +10.3 ps    0     -0.5  0         n/a    n/a         top_port_hold.rst
+                 trade, floor 0                                ps
+e85dc18   128    top, port hold   ECO        -3.8 ps     -10   +6.6  0         0      n/a         top_port_hold.rst
+                 trade, floor -4                         ps    ps
+e85dc18   128    top, slack only  sign-off   +7.5 ps     0     +2.0  0         n/a    n/a         top_port_hold.rst
+                                                               ps
+e85dc18   128    slice, whole     sign-off   +15.8 ps    0     +3.5  0         0      12,371 um2  signoff_two_builds.rst
+                 run                                           ps
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
