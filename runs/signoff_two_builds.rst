@@ -21,35 +21,48 @@ clean, mutants 28 of 30, drop 2.06% on VDD and 1.58% on VSS.
 Top, build of b5a36b1
 ---------------------
 
-The whole ``signoff run`` of ``rrp_top`` (``--record``, 10 jobs) started
-at 02:26 in the main checkout, once the slice's run had ended, with the
-open items of commit b5a36b1 (the two hold rows and ``levels``). The
-project's trials ran beside it in a copy of the tree. When this record was
-written it had reported these checks:
+The whole ``signoff run`` of ``rrp_top`` (``--record``, 10 jobs) ran from
+02:26 to 06:35 in the main checkout, once the slice's run had ended, with
+the open items of commit b5a36b1 (the two hold rows and ``levels``). The
+project's trials ran beside it in a copy of the tree until 04:35. Its
+verdict: SIGNOFF OPEN, 27 checks passed, slack and levels open, both on
+the open list. The constraint audits (clocks, sdc, constrained,
+exceptions) took most of the run, 3.8 hours; the IR check and the last
+routing tiles ran after them.
 
 =============  ======  ============================================================
 check          result  figure or note
 =============  ======  ============================================================
 lock           pass    2 of 2 items
-size, design,  pass    cells inside rrp_slice are not counted
-structure
-bench          pass    16 of 16 items
+size, design,  pass    53,200 cells after synthesis; cells inside rrp_slice are
+structure              not counted
+bench, goals   pass    16 of 16 items; 1,000 per mille sustained, latency 8
+                       cycles
 equiv, rtl     pass
 coverage       pass    3 of 3 items
 crossings      pass    9 of 9 items
-placement      pass    4 of 4 items
+placement,     pass
+grid, macros
 gatesim        pass    24 of 24 items
 lvs            pass    7 of 7 items; the slices traced to their pins
 mutants        pass    survivors 27 and 99 as before
-power          pass    each slice counts with the 153.2 mW of its own run
-                       (an estimate)
+power          pass    729.6 mW at the virus load, each slice counted with the
+                       153.2 mW of its own run (an estimate)
 drc            pass    408 of the die's 2,040 windows
+routing        pass    no open, short or rule violation among 113,497 nets
 parasitics,    pass
 electrical,
 corners
-slack          open    hold at FF misses by 0.58 ps on ``mc3_flow[7]`` into
-                       slice 3 in both modes (2 endpoints, 0.88 ps in all),
-                       exactly the open items
+slack          open    setup +6.6 ps at SS; hold at FF misses by 0.58 ps on
+                       ``mc3_flow[7]`` into slice 3 in both modes (2
+                       endpoints, 0.88 ps in all), exactly the open items
+ir             pass    1.75% on VDD (12.2 mV at ``input12896``), 1.85% on
+                       VSS (12.9 mV at ``input12541``), against 2.0% (an
+                       estimate)
+clocks, sdc,   pass    16, 21, 19 and 3 items
+constrained,
+exceptions
+levels         open    the slice's run says OPEN (its IR), the open item
 =============  ======  ============================================================
 
 Excerpts::
@@ -59,9 +72,16 @@ Excerpts::
             2 of 44067 endpoints miss, by 0.000876 ns in all
     PASS  drc          3 of 3 items passed, 2480 s
             note: the deck ran on 408 of the die's 2040 windows; --seed draws others
+    PASS  sdc          21 of 21 items passed, 13644 s
+    PASS  ir           2 of 2 items passed, 14360 s
+    PASS  routing      6 of 6 items passed, 14919 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail rrp_slice: build/signoff/rrp_slice/report.json says OPEN
+    SIGNOFF OPEN rrp_top (not signed off): 27 passed; open: slack, levels;
+    not applicable: frozen, antenna, rebuilt, faults, record
 
-Its IR, routing, clocks, sdc, constrained, exceptions and levels checks
-were still running then.
+Both levels have thus had a complete whole run on the build of b5a36b1,
+each ending SIGNOFF OPEN on items of the open list.
 
 Slice, build of e85dc18
 -----------------------
@@ -123,7 +143,8 @@ Top, build of e85dc18
 ---------------------
 
 No whole run of the top was made on this build: a whole top run takes
-about three hours, and the one on the build of b5a36b1 was still running.
+about four hours, and the one on the build of b5a36b1 was still running
+when this build was made.
 Its slack check was run alone (``--only slack``, 4 jobs, 29 minutes): 42
 of 44 items pass, setup +7.5 ps at SS and hold +2.0 ps at FF, and the two
 that fail are the open items for hold, which had nothing under them and
