@@ -123,7 +123,8 @@ Architecture review
      - Slice 0.4% and top 2.0% (2.4% at 1.0 times the virus power). Top
        power re-estimated near 60 mW. Dense M8 and M9 mesh, several straps
        and feed points under each bump, dense M7 vias onto the slices' M6
-       pins, sized by an IR run on the first top floorplan.
+       pins, sized by an IR run on the first top floorplan. The split was
+       later changed to slice 1.0% and top 1.4% (IR budget review, L1).
      - early IR run on the first top floorplan, sign-off IR at each level
        with the ``virus`` workload
    * - R10
@@ -271,3 +272,73 @@ Later findings
 Memory BIST, which no finding touched, is covered by the ``mbist`` run (all 56
 macros pass) and the ``mbist_fault`` run (a stuck bit in one macro is
 reported).
+
+IR budget review
+----------------
+
+After the first full pass the IR split was worked through again against the
+routed figures: the slice at 153.2 mW and 2.03% worst drop, the top at
+729.6 mW in all and 1.75% on VDD and 1.85% on VSS, and the top's drop at each
+slice's node, read at about 7 to 8 mV from its map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - The first split (slice 0.4%, top 2.0%) does not fit the design. A
+       slice at 2.03% on a top node at about 1.15% is 3.2% at the virus
+       power and 4.0% at 1.25 times, and 0.4% (2.8 mV) lies below the drop
+       of most of the slice's rows.
+     - Slice 1.0% and top 1.4%, still 2.4% in sum. The slice's grid is
+       designed from its measured current, and the hot spots of both levels
+       are cleared by added straps and vias and by spreading clock buffers.
+     - sign-off IR at each level with the ``virus`` workload, and the
+       stacked IR script of ``make signoff``
+   * - L2
+     - high
+     - The top's figure is set by its own cells (the write bus's input
+       buffers along the north edge at 12.2 mV, the counter macros up to
+       12.9 mV), which carry no slice drop, so 1.4% asks them for 20 to 24%
+       more than the requirement does.
+     - Kept. The share binds every point that the top feeds. Those hot spots
+       are local to the strip's own M5 and M6 and via stacks, so they are
+       worked like the slice's. A share that three well-founded attempts
+       miss stays on the open list with its figure.
+     - sign-off IR at the top, and the run record of each attempt
+   * - L3
+     - high
+     - The top draws each slice's current at one node tied to all its M6
+       pins, so the pins near the bumps carry most of it. The slice's worst
+       cell lies about 41 um from the nearest bump of one rail in two of the
+       four slices, so the node can read less than those cells see, and a
+       sum built on it can pass an overrun.
+     - The stacked script carries a margin for this, measured once by a run
+       that spreads one slice's current over its area under the top's grid,
+       on the rail and slice where the worst cell is far from a bump.
+     - the stacked IR script and its measurement run (run record "Stacked IR
+       across the levels")
+   * - L4
+     - medium
+     - Sign-off measures power at the typical corner (0.7 V), while the
+       targets are stated at SS (0.63 V, 100 C). The macros' fixed power
+       draws about 11% more current at 0.63 V, so a slice at 2.03% at the
+       typical corner reads about 2.1% at SS.
+     - The stacked script takes the worse of the typical corner and one IR
+       run at SS at each level.
+     - the stacked IR script (run record "Stacked IR across the levels")
+   * - L5
+     - medium
+     - The new shares are far from the measured figures, and no trial shows
+       that a denser feed fits the slice's routing.
+     - Each grid change is judged at global route before routing, and the
+       worst spot (the rows fed from one end at the link store's halo) gets
+       its via stacks first.
+     - global-route overflow and IR figures in the run record of each grid
+       change (run record "Slice grid from its current")

@@ -901,9 +901,31 @@ from bump to cell, so the 2.4% is split between them.
 =====  =====  ==================================================
 level  limit  measured from
 =====  =====  ==================================================
-slice  0.4%   its M6 pins
-top    2.0%   the bumps, to the slices' pins and the top's cells
+slice  1.0%   its M6 pins
+top    1.4%   the bumps, to the slices' pins and the top's cells
 =====  =====  ==================================================
+
+The first split gave 0.4% to the slice and 2.0% to the top. It assumed about
+80 mW a slice and a slice drop near 0.2%. The routed slice draws 153.2 mW at
+the virus load, and on the kit's 0.018 um follow-pin rails most of its rows
+sit at 1 to 4 mV before any hot spot, so 0.4% (2.8 mV) was below the bulk of
+the slice. As an example of what the first split let through, a slice at
+2.03% on a top node at about 1.15% stacks to 3.2% at the virus power and
+4.0% at 1.25 times. The shares are now 1.0% and 1.4%, still 2.4% in sum, so
+the requirement is held as before (Cloverleaf-RRP design review, later
+review, L1).
+
+The sign-off command judges each level alone, so the sum is checked by a
+script of our own. Per rail it adds the top's drop at each slice's node to
+that slice's worst drop and holds the sum to 3% at 1.25 times the virus
+power. The sign-off command measures power at the typical corner, while the
+targets are stated at SS, where the macros' fixed power draws more current,
+so the script takes the worse of the typical run and one IR run at SS at
+each level (L4). The top ties each slice to one node on all of its M6 pins,
+so the pins nearest the bumps carry most of the current, and the node can
+read less than the slice's cells see far from a bump. The script carries a
+margin for this, measured once with one slice's current spread over its area
+under the top's grid (L3).
 
 The top takes the larger part because the spreading from each bump dominates.
 At 10 mW per VDD bump the current per bump is about 2.4 times that of a grid
@@ -940,7 +962,7 @@ latency in clk edges                     14 at most   8 (``latency``)
 releases per 1,000 cycles, contended     recorded     600 to 650 a slice, mean 619 (``contend``)
 release order bound, nearly full         met          met at FLOWS = 128 and 144 (``nearfull``)
 top strip global-route overflow          none         not recorded yet
-static IR drop                           0.4%, 2.0%   not run yet
+static IR drop, slice and top            1.0%, 1.4%   see the README's target table
 =======================================  ===========  ==================================================
 
 
@@ -978,18 +1000,18 @@ a report, a review finding or a failing test, and is listed here.
 
 The outline at freeze:
 
-===========================  ==========================
-figure                       value
-===========================  ==========================
-slice                        138.24 x 245.43 um
-die                          589.68 x 334.80 um, 1.76:1
-die area                     0.197 mm2
-channels between slices      11.664 um
-top strip                    85.05 um tall
-FLOWS                        128
-cells a slice (synthesis)    74,601
-cells of the top's own logic 53,208 (synthesis)
-===========================  ==========================
+============================  ==========================
+figure                        value
+============================  ==========================
+slice                         138.24 x 245.43 um
+die                           589.68 x 334.80 um, 1.76:1
+die area                      0.197 mm2
+channels between slices       11.664 um
+top strip                     85.05 um tall
+FLOWS                         128
+cells a slice (synthesis)     74,601
+cells of the top's own logic  53,208 (synthesis)
+============================  ==========================
 
 Changes after freeze:
 
