@@ -887,15 +887,19 @@ module tb;
 
   // Backed-up host ports. Slice 0 queues completions for port 2 ahead of
   // younger ones for port 0, and slice 1 for port 3 ahead of port 1. The slow
-  // ports take one completion and then wait 40 cycles for its credit. Once a
-  // slow head has waited in the crossbar FIFO, the slice must skip the slow
-  // port's flows and give the next free slot to the free port, whose
-  // completion then marks that port busy until it has left. So the first
-  // free completion follows the slow ones that filled the FIFO (XBAR_DEPTH,
-  // one in the host register and two for the delay of port_busy), and no two
-  // free ones leave between two slow ones.
+  // ports take one completion and then wait 40 cycles for its credit. The
+  // slow completions fill the crossbar FIFO first. Once a slow head has
+  // waited there with XBAR_DEPTH - 1 entries taken, the slice must skip the
+  // slow port's flows and give every freed credit to the free port. So at
+  // most nine slow completions leave ahead of a free one (XBAR_DEPTH, one in
+  // the host register and two for the delay of port_busy), and this holds
+  // for every run of slow ones while free ones are still queued. In each
+  // round the FIFO fills with slow ones and the credits they free go to
+  // free ones, about five for six slow ones, so after the first free one we
+  // ask for at least one free completion for every two slow ones.
   localparam logic [31:0] MAP_BACKED_UP = 32'hE4E4_D6E4;
   localparam int SLOW_AHEAD_MAX = 9;
+  localparam int FREE_QUEUED = 64;
 
   task automatic backed_up_ports();
     int slow_port [2];
@@ -903,7 +907,7 @@ module tb;
     int slow_device [2];
     int free_device [2];
     int slow_ahead;
-    int next_slow;
+    int next_free;
     int in_row;
     int longest_row;
     slow_port = '{2, 3};
@@ -924,7 +928,7 @@ module tb;
           script[s].push_back({slow_device[s][3:0], group[3:0]});
         end
       end
-      repeat (4) begin
+      repeat (FREE_QUEUED / 16) begin
         for (int group = 0; group < 16; group++) begin
           script[s].push_back({free_device[s][3:0], group[3:0]});
         end
@@ -951,30 +955,34 @@ module tb;
         slow_ahead = slow_ahead + 1;
       end
 
-      // free completions in a row with a slow one still to follow
-      next_slow = 0;
+      // slow completions in a row with a free one still queued
+      next_free = 0;
       in_row = 0;
       longest_row = 0;
-      foreach (free[i]) begin
-        while (next_slow < slow.size() && slow[next_slow] < free[i]) begin
-          next_slow = next_slow + 1;
+      foreach (slow[i]) begin
+        while (next_free < free.size() && free[next_free] < slow[i]) begin
+          next_free = next_free + 1;
           in_row = 0;
         end
         in_row = in_row + 1;
-        if (next_slow < slow.size() && in_row > longest_row) begin
+        if (next_free < FREE_QUEUED && in_row > longest_row) begin
           longest_row = in_row;
         end
       end
 
-      $display("backed-up port %0d, slice %0d: %0d completions to it and %0d to free port %0d in 800 cycles, %0d of them ahead of the first free one, at most %0d free ones in a row",
+      $display("backed-up port %0d, slice %0d: %0d completions to it and %0d to free port %0d in 800 cycles, %0d of them ahead of the first free one, at most %0d in a row",
                slow_port[s], s, slow.size(), free.size(), free_port[s], slow_ahead, longest_row);
       if (slow_ahead > SLOW_AHEAD_MAX) begin
         bench_fail($sformatf("slice %0d held free port %0d back behind %0d completions for backed-up port %0d",
                              s, free_port[s], slow_ahead, slow_port[s]));
       end
-      if (longest_row > 1) begin
-        bench_fail($sformatf("slice %0d sent %0d completions in a row to free port %0d ahead of older ones for port %0d",
-                             s, longest_row, free_port[s], slow_port[s]));
+      if (free.size() < FREE_QUEUED && 2 * free.size() < slow.size() - slow_ahead) begin
+        bench_fail($sformatf("slice %0d sent %0d completions to free port %0d against %0d to backed-up port %0d after the first free one",
+                             s, free.size(), free_port[s], slow.size() - slow_ahead, slow_port[s]));
+      end
+      if (longest_row > SLOW_AHEAD_MAX) begin
+        bench_fail($sformatf("slice %0d sent %0d completions in a row to backed-up port %0d while free port %0d had some queued",
+                             s, longest_row, slow_port[s], free_port[s]));
       end
     end
 
