@@ -261,13 +261,14 @@ Later findings
        740 per mille for slices 0 and 1. A probe that ignored ``port_busy``
        for port 2 gave 645 and 704, and raised the contended mean from 619
        to 642 per mille, so the rule as built costs rate in both runs.
-     - None yet. The rule is kept as specified and listed as open. A
-       per-port queue in the crossbar, or a busy rule that looks only at
-       the slots behind the head, are the candidates.
+     - A port is now marked busy for a slice only when that slice's FIFO
+       head for it was not taken and the FIFO still holds five of its six
+       entries. The two slices release 632 and 742 per mille, and the
+       contended mean rises to 652 (run record on the busy rule).
      - ``contend``: the shared-port phase records the rates, and the
-       backed-up-port phase holds the rule itself (a free port's first
-       completion follows at most 9 slow ones, and no two free ones leave
-       between two slow ones)
+       backed-up-port phase holds the rule itself (no more than 9 slow
+       completions leave in a row while free ones are queued, the first
+       free one included). ``sustained`` stays at 1,000 per mille.
 
 Memory BIST, which no finding touched, is covered by the ``mbist`` run (all 56
 macros pass) and the ``mbist_fault`` run (a stuck bit in one macro is

@@ -449,23 +449,33 @@ two slices that send to one port cannot both keep one per cycle. A FIFO head
 that waits for its port holds up the rest of its FIFO (head-of-line blocking),
 which in a plain 4x4 switch of this kind limits each input to about 0.66 per
 cycle under saturated uniform traffic. To limit this the crossbar drives
-``port_busy[p]`` of slice s from a register. It is high when a slot behind the
-head holds a completion for port p, or when the head for port p was already
-the head in the previous cycle and was not taken. The slice treats flows
-toward a busy port as not eligible, so it stops piling completions for a
-congested port into its FIFO and releases flows toward free ports instead.
+``port_busy[p]`` of slice s from a register. It is high when slice s's FIFO
+head is for port p, was not taken, and the FIFO still holds at least five of
+its six entries. The slice treats flows toward a busy port as not eligible,
+so once its FIFO has backed up behind a port it spends its credits on flows
+toward the other ports.
 
-For example, let slices 0 and 1 both hold a head for host port 2. Port 2 takes
-them in turn. While slice 1 waits, its ``port_busy[2]`` is high from the
-second cycle of the wait, and its search moves on to flows for ports 0, 1 and
-3, so that once its head leaves, the entries behind it can go at once. With
-every slice spread over all four ports the bench's contend run measures about
-600 to 650 per mille a slice, with a mean of 619 per mille at FLOWS = 128.
+The FIFO has to back up before the port is marked. The slice's search sees a
+change of ``port_busy`` only several cycles later, and a FIFO that stops
+taking completions for a port as soon as one waits runs dry before the search
+sends more. An earlier rule, which marked a port as soon as one of its
+completions sat behind the head, did exactly that. Slices 0 and 1 that shared
+port 2 (slice 1 also sending to port 0) then released 478 and 740 per mille,
+below the rates with no rule at all (Cloverleaf-RRP design review, later
+finding 9).
 
-The same run then lets slices 0 and 1 share host port 2, with slice 1 also
-sending to port 0, and records 478 and 740 per mille for the two slices. In
-this case the busy rule costs rate rather than saving it, which the review
-table keeps as an open finding.
+For example, let port 2 take one completion every 40 cycles while slice 0
+holds older completions for port 2 and younger ones for port 0. The search
+releases the port 2 completions first and fills the FIFO with them. Once the
+head has waited with the FIFO full, ``port_busy[2]`` is high and every credit
+that a departing port 2 completion frees goes to a port 0 completion. With
+the rule off, port 0 would get nothing until every older port 2 completion
+had left.
+
+With every slice spread over all four ports the bench's contend run measures
+646 to 662 per mille a slice, with a mean of 652 per mille at FLOWS =
+128. With slices 0 and 1 sharing port 2 as above, it records 632 and 742
+per mille.
 
 Counters
 ~~~~~~~~
