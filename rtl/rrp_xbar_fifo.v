@@ -94,12 +94,15 @@ module rrp_xbar_fifo #(
   // A slot takes every incoming completion while the write pointer is on it,
   // whether or not it is kept there, so that the gate enable does not wait
   // for the arbiters. The slot under the write pointer is always free.
-  // The chains collect the oldest slot, under the read pointer.
+  // The chains collect the oldest slot (read pointer) and the ports still
+  // queued after this edge.
   wire [3:0] oldest_port_chain [0:SLOTS];
   wire [WIDTH-1:0] oldest_bundle_chain [0:SLOTS];
+  wire [3:0] queued_port_chain [0:SLOTS];
 
   assign oldest_port_chain[0] = 4'd0;
   assign oldest_bundle_chain[0] = {WIDTH{1'b0}};
+  assign queued_port_chain[0] = in_port & {4{to_slot}};
 
   generate
     for (e = 0; e < SLOTS; e = e + 1) begin : gen_slot
@@ -121,6 +124,7 @@ module rrp_xbar_fifo #(
 
       assign oldest_port_chain[e+1] = oldest_port_chain[e] | (port & {4{read_slot[e]}});
       assign oldest_bundle_chain[e+1] = oldest_bundle_chain[e] | (bundle & {WIDTH{read_slot[e]}});
+      assign queued_port_chain[e+1] = queued_port_chain[e] | (port & {4{slot_valid[e] & ~slot_read[e]}});
     end
   endgenerate
 
@@ -153,16 +157,10 @@ module rrp_xbar_fifo #(
 
   // ports backed up for this slice
   // Registered from the queue as it will be after this edge: the head's port
-  // is busy when no arbiter took the head and at most one slot stays free.
-  // Completions queued behind a head that still moves mark nothing. A slice
-  // that shares its only port then keeps a few queued, which cover the
-  // cycles its search needs to see the port free again.
-  wire [SLOTS-1:0] slot_free_next;
-  wire nearly_full_next;
-
-  assign slot_free_next = ~slot_valid_next;
-  assign nearly_full_next = ~|(slot_free_next & (slot_free_next - 1'b1));
-
+  // is busy when no arbiter took the head and a slot still holds another
+  // completion for it. Completions for other ports behind the head, and a
+  // head whose port has nothing more queued, mark nothing, so a slice that
+  // shares its only port stops sending to it only once two completions wait.
   reg [3:0] port_busy_q;
   reg credit_q;
 
@@ -172,7 +170,7 @@ module rrp_xbar_fifo #(
       credit_q <= 1'b0;
     end
     else begin
-      port_busy_q <= head_port_q & {4{head_full & ~pop & nearly_full_next}};
+      port_busy_q <= head_port_q & queued_port_chain[SLOTS] & {4{head_full & ~pop}};
       credit_q <= pop;
     end
   end

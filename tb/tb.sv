@@ -889,14 +889,14 @@ module tb;
   // younger ones for port 0, and slice 1 for port 3 ahead of port 1. The slow
   // ports take one completion and then wait 40 cycles for its credit. The
   // slow completions fill the crossbar FIFO first. Once a slow head has
-  // waited there with XBAR_DEPTH - 1 entries taken, the slice must skip the
+  // waited there with another slow one behind it, the slice must skip the
   // slow port's flows and give every freed credit to the free port. So at
   // most nine slow completions leave ahead of a free one (XBAR_DEPTH, one in
   // the host register and two for the delay of port_busy), and this holds
   // for every run of slow ones while free ones are still queued. In each
   // round the FIFO fills with slow ones and the credits they free go to
-  // free ones, about five for six slow ones, so after the first free one we
-  // ask for at least one free completion for every two slow ones.
+  // free ones, so after the first free one we ask for at least one free
+  // completion for every two slow ones.
   localparam logic [31:0] MAP_BACKED_UP = 32'hE4E4_D6E4;
   localparam int SLOW_AHEAD_MAX = 9;
   localparam int FREE_QUEUED = 64;
