@@ -262,9 +262,9 @@ Later findings
        for port 2 gave 645 and 704, and raised the contended mean from 619
        to 642 per mille, so the rule as built costs rate in both runs.
      - A port is now marked busy for a slice only when that slice's FIFO
-       head for it was not taken and the FIFO still holds five of its six
-       entries. The two slices release 632 and 742 per mille, and the
-       contended mean rises to 652 (run record on the busy rule).
+       head for it was not taken and another completion for it waits behind
+       the head. The two slices release 630 and 751 per mille, and the
+       contended mean rises to 642 (run record "Crossbar port_busy rule").
      - ``contend``: the shared-port phase records the rates, and the
        backed-up-port phase holds the rule itself (no more than 9 slow
        completions leave in a row while free ones are queued, the first

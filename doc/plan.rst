@@ -450,16 +450,16 @@ that waits for its port holds up the rest of its FIFO (head-of-line blocking),
 which in a plain 4x4 switch of this kind limits each input to about 0.66 per
 cycle under saturated uniform traffic. To limit this the crossbar drives
 ``port_busy[p]`` of slice s from a register. It is high when slice s's FIFO
-head is for port p, was not taken, and the FIFO still holds at least five of
-its six entries. The slice treats flows toward a busy port as not eligible,
-so once its FIFO has backed up behind a port it spends its credits on flows
-toward the other ports.
+head is for port p, was not taken, and a slot behind the head still holds
+another completion for p. The slice treats flows toward a busy port as not
+eligible, so once a second completion waits for a blocked port it spends its
+credits on flows toward the other ports.
 
-The FIFO has to back up before the port is marked. The slice's search sees a
+Completions for a port have to queue before the port is marked. The slice's search sees a
 change of ``port_busy`` only several cycles later, and a FIFO that stops
 taking completions for a port as soon as one waits runs dry before the search
-sends more. An earlier rule, which marked a port as soon as one of its
-completions sat behind the head, did exactly that. Slices 0 and 1 that shared
+sends more. An earlier rule, which marked a port as soon as its head had
+waited a cycle or one of its completions sat in a slot, did exactly that. Slices 0 and 1 that shared
 port 2 (slice 1 also sending to port 0) then released 478 and 740 per mille,
 below the rates with no rule at all (Cloverleaf-RRP design review, later
 finding 9).
@@ -467,14 +467,14 @@ finding 9).
 For example, let port 2 take one completion every 40 cycles while slice 0
 holds older completions for port 2 and younger ones for port 0. The search
 releases the port 2 completions first and fills the FIFO with them. Once the
-head has waited with the FIFO full, ``port_busy[2]`` is high and every credit
+head has waited with more behind it, ``port_busy[2]`` is high and every credit
 that a departing port 2 completion frees goes to a port 0 completion. With
 the rule off, port 0 would get nothing until every older port 2 completion
 had left.
 
 With every slice spread over all four ports the bench's contend run measures
-646 to 662 per mille a slice, with a mean of 652 per mille at FLOWS =
-128. With slices 0 and 1 sharing port 2 as above, it records 632 and 742
+636 to 649 per mille a slice, with a mean of 642 per mille at FLOWS =
+128. With slices 0 and 1 sharing port 2 as above, it records 630 and 751
 per mille.
 
 Counters

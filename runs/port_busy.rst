@@ -56,22 +56,42 @@ id  port p busy for slice s after an edge when           shared,    contended me
 
 Over ten seeds variant 4 gave 634 and 744 per mille in the shared phase and
 a contended mean of 651 (644 to 657), the same as the rule off (630, 741 and
-651) within the spread between seeds. Variant 7 behaves as the rule off in
-both contended phases. The rule off and variant 5 let the older completions
-for the slow port fill the FIFO, so the free port got nothing in the
-backed-up phase. Rules that count a port's own completions behind the head
-(9 to 11) gave 6 to 10 free ones,
-because the FIFO drains below them before the search reacts.
+651) within the spread between seeds. Variant 9 gave 629 and 751 and a mean
+of 647. Variant 7 behaves as the rule off in both contended phases. The rule
+off and variant 5 let the older completions for the slow port fill the
+FIFO, so the free port got nothing in the backed-up phase.
+
+Variant 4 was taken first (commit 760a704) and failed the ``rst_core`` run
+of the whole bench, which stops traffic at 90% load over all four ports
+after two core resets and expects every slice to drain within 500 cycles::
+
+  BENCH ERROR at cycle 8921: slice 0 still holds 2 completions 500 cycles after traffic stopped
+  BENCH ERROR at cycle 8921: slice 2 still holds 4 completions 500 cycles after traffic stopped
+
+Nothing was stuck: a monitor on the crossbar in a scratch build showed every
+FIFO still moving at cycle 8900 and all empty by 8950. The drain is slower
+because a FIFO fills with completions for a blocked port before any port is
+marked. Over ``rst_core`` seeds 1 to 6 the drain was missed in this many
+slices:
+
+=======  =========  =========  =========  =========  =========  =========  =========
+variant  0          1          2          3          4          7          9
+=======  =========  =========  =========  =========  =========  =========  =========
+misses   0          18         0          5          7          18         0
+=======  =========  =========  =========  =========  =========  =========  =========
+
+Variant 9 also drained in time for seeds 7 to 12.
 
 Fix
 ---
 
-Variant 4 was kept, the candidate that later finding 9 names. A port is
-busy for a slice only when that slice's FIFO head is for it, was not taken,
-and the FIFO keeps XBAR_DEPTH - 1 or more completions. The register is fed
-from the head port, the pop and the slots' valid bits after the edge, as
-before, and the chain that collected the queued ports is gone. The slice's
-ports and its registered ``group_ok`` are unchanged.
+Variant 9 is kept. A port is busy for a slice only when that slice's FIFO
+head is for it, was not taken, and a slot behind the head still holds
+another completion for it. It looks at the slots behind the head, as later
+finding 9 suggests, but only for the blocked head's own port. The register
+is fed from the same head port, pop and queued-port chain as before, with
+an AND in place of the OR, so no path gets longer. The slice's ports and its
+registered ``group_ok`` are unchanged.
 
 The backed-up phase of ``contend`` now checks the new rule. At most 9 slow
 completions may leave in a row while free ones are queued, and after the
@@ -92,11 +112,11 @@ Before and after
 =================================================  ==========  =========
 bench figure (seed 1)                              6719fb9     this fix
 =================================================  ==========  =========
-shared port 2, slice 0 / slice 1, per mille        478 / 740   632 / 742
-contended, every slice over all ports, mean        619         652
-contended, per slice                               598 to 654  646 to 662
+shared port 2, slice 0 / slice 1, per mille        478 / 740   630 / 751
+contended, every slice over all ports, mean        619         642
+contended, per slice                               598 to 654  636 to 649
 sustained, worst slice                             1000        1000
-backed-up phase, free completions in 800 cycles    2           14
+backed-up phase, free completions in 800 cycles    2           10
 =================================================  ==========  =========
 
 What was not checked
