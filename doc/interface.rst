@@ -228,13 +228,13 @@ round-robin order of the slices, one FIFO head a cycle among those that map to
 it, while it has a credit. A FIFO head that waits for its port holds up the
 rest of that FIFO. ``port_busy[p]`` of slice s is a register output. It is
 high in the cycle after an edge at which slice s's FIFO head was for port p
-and was not taken, and at which a slot behind that head still held another
-completion for port p. It is low in every other cycle, so completions queued
-behind a head that moves, or behind a head for another port, mark no port.
-PORT_MAP
-is applied when a completion enters the crossbar, so a write to it doesn't
-move completions already queued. A credit limit below 4 leaves a port below
-one completion per cycle, because ``host<p>_credit`` is registered at the pin.
+and was not taken, and after which a slot behind that head holds another
+completion for port p (one that enters a slot at that edge counts). It is low
+in every other cycle, so completions queued behind a head that moves, or
+behind a head for another port, mark no port. PORT_MAP is applied when a
+completion enters the crossbar, so a write to it doesn't move completions
+already queued. A credit limit below 4 leaves a port below one completion per
+cycle, because ``host<p>_credit`` is registered at the pin.
 
 Register map
 ------------
