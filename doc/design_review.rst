@@ -267,8 +267,10 @@ Later findings
        contended mean rises to 642 (run record "Crossbar port_busy rule").
      - ``contend``: the shared-port phase records the rates, and the
        backed-up-port phase holds the rule itself (no more than 9 slow
-       completions leave in a row while free ones are queued, the first
-       free one included). ``sustained`` stays at 1,000 per mille.
+       completions leave in a row while free ones are queued, and after the
+       first free one at least one free completion leaves for every two slow
+       ones). ``sustained`` stays at 1,000 per mille, and ``rst_core``
+       drains within its 500 cycles.
 
 Memory BIST, which no finding touched, is covered by the ``mbist`` run (all 56
 macros pass) and the ``mbist_fault`` run (a stuck bit in one macro is

@@ -455,14 +455,16 @@ another completion for p. The slice treats flows toward a busy port as not
 eligible, so once a second completion waits for a blocked port it spends its
 credits on flows toward the other ports.
 
-Completions for a port have to queue before the port is marked. The slice's search sees a
-change of ``port_busy`` only several cycles later, and a FIFO that stops
-taking completions for a port as soon as one waits runs dry before the search
-sends more. An earlier rule, which marked a port as soon as its head had
-waited a cycle or one of its completions sat in a slot, did exactly that. Slices 0 and 1 that shared
-port 2 (slice 1 also sending to port 0) then released 478 and 740 per mille,
-below the rates with no rule at all (Cloverleaf-RRP design review, later
-finding 9).
+Completions for a port have to queue before the port is marked, but not many.
+The slice's search sees a change of ``port_busy`` only several cycles later,
+and a FIFO that stops taking completions for a port as soon as one waits runs
+dry before the search sends more. An earlier rule, which marked a port as soon
+as its head had waited a cycle or one of its completions sat in a slot, did
+exactly that. Slices 0 and 1 that shared port 2 (slice 1 also sending to port
+0) then released 478 and 740 per mille, below the rates with no rule at all
+(Cloverleaf-RRP design review, later finding 9). A rule that marked the port
+only once the FIFO was nearly full let a FIFO fill behind a blocked head, and
+the bench's rst_core run then missed its 500-cycle drain.
 
 For example, let port 2 take one completion every 40 cycles while slice 0
 holds older completions for port 2 and younger ones for port 0. The search
