@@ -36,6 +36,8 @@ proc read_physical {} {
 }
 
 # timing views of one corner (SS, FF or TT), or of several as named corners
+# One version of each group is read, the first by name, as sign-off reads them. At FF the kit has a second RVT
+# SIMPLE library (250407) beside the one of 211120.
 proc read_timing {{corners SS}} {
     global platform macro_masters level slice_views
     set lib_dir $platform/lib/NLDM
@@ -45,8 +47,12 @@ proc read_timing {{corners SS}} {
     foreach corner $corners {
         set libs {}
         foreach vt {RVT LVT SLVT} {
-            foreach group {INVBUF AO OA SIMPLE SEQ} {
-                lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+            foreach group {AO INVBUF OA SEQ SIMPLE} {
+                set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+                if {$group eq "SEQ"} {
+                    set lib [clock_gate_copy $lib]
+                }
+                lappend libs $lib
             }
         }
         foreach master $macro_masters {
@@ -65,6 +71,30 @@ proc read_timing {{corners SS}} {
     }
 }
 
+# The kit's clock gates pass the falling edge of GCLK only while ENA or SE is high, so a gate whose enable is
+# held high passes no clock in the timer and its registers go untimed. Sign-off reads the sequential libraries
+# without that condition, and so does the flow, from a copy in the build folder.
+proc clock_gate_copy {lib} {
+    global out
+    set copy $out/liberty/[file tail $lib]
+    if {[file exists $copy] && [file mtime $copy] >= [file mtime $lib]} {
+        return $copy
+    }
+    file mkdir [file dirname $copy]
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set count [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+    if {$count == 0} {
+        error "clock_gate_copy: no clock gate condition found in $lib"
+    }
+    set file [open $copy.part w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $copy.part $copy
+    return $copy
+}
+
 proc read_constraints {} {
     global root level
     read_sdc [env_or FLOW_SDC $root/constraints/$level.func.sdc]
@@ -76,6 +106,44 @@ proc read_constraints {} {
     # drop analysis. These are the values of its extraction rules.
     set_layer_rc -layer M8 -resistance 8.45e-3
     set_layer_rc -layer M9 -resistance 8.89e-3
+}
+
+# Extraction of a routed DEF for timing, run in OpenROAD as sign-off runs it: its extractor with the kit's
+# rules and the via resistances of the IR analysis (ohms a cut). The router's own extraction gives each net
+# the same resistance and capacitance in total, but as a fine chain where OpenROAD's keeps each wire as a few
+# lumped pieces, and the timer reads the lumped wires slower. With the router's extraction the ECO stage read
+# the top's input paths into the slices 11 ps short of sign-off's setup at SS and 5 ps over its hold at FF.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+proc extract_like_signoff {def spef} {
+    global platform macro_masters level slice_views via_resistance
+    set script [file rootname $spef].extract.tcl
+    set file [open $script w]
+    puts $file "read_lef $platform/lef/asap7_tech_1x_201209.lef"
+    foreach vt {R L SL} {
+        puts $file "read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"
+    }
+    foreach master $macro_masters {
+        puts $file "read_lef $platform/lef/$master.lef"
+    }
+    if {$level eq "rrp_top"} {
+        puts $file "read_lef $slice_views/rrp_slice.lef"
+    }
+    puts $file "read_def $def"
+    foreach {layer ohms} $via_resistance {
+        puts $file "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    }
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+    puts $file "write_spef $spef.part"
+    close $file
+    file delete $spef.part
+    exec openroad -no_splash -no_init -threads [env_or FLOW_THREADS 4] -exit $script \
+        > [file rootname $spef].extract.log 2>@1
+    if {![file exists $spef.part]} {
+        error "extract_like_signoff: no SPEF from $def, see [file rootname $spef].extract.log"
+    }
+    file rename -force $spef.part $spef
 }
 
 # Each stage starts from the database of the stage before it and saves its own.
