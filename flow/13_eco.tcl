@@ -3,26 +3,22 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/routed.tcl
 
 set clock_tree_built 1
-# The extraction of stage 12 is read back rather than run here, because extract_parasitics drops the router's
-# patches from the database that this stage saves. It is read before the constraints: read after them, the
-# input budgets counted from a register chosen on estimated wires, and the flow read the top's port paths into
-# the slices up to 18 ps away from sign-off's reading, in either direction.
+# The DEF of stage 12 is extracted as sign-off extracts it, outside this session, because extract_parasitics
+# here drops the router's patches from the database that this stage saves. The wires are read before the
+# constraints, so that the input budgets count from a register chosen on extracted wires.
 read_physical
 read_timing {SS FF}
 read_db $out/12_final.odb
+extract_like_signoff $out/12_final.def $out/13_eco_start.spef
 foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $out/12_final.spef
+    read_spef -corner [$scene name] $out/13_eco_start.spef
 }
 read_constraints
 set_dont_use $dont_use
 
-# Sign-off clocks the slices' clock pins about 11 ps later at FF than this stage reads them, on wires of the
-# same resistance and capacitance, while it counts the input budgets from a register 5 ps later, so it reads
-# the input paths from the top's ports into the slices 6 ps shorter on hold (mc3_flow[1]: +5.6 ps here, -0.55
-# ps there) and 7 to 9 ps longer on setup (mc3_flow[0]: +1.6 ps here, +10.3 ps there). Repair keeps
-# port_hold_margin of hold on these paths alone: each buffer of a path under it is given the master that
-# reaches the margin at the least setup, with setup kept at port_setup_floor or more, or else the one that
-# adds the most hold.
+# Repair keeps port_hold_margin of hold on the input paths from the top's ports into a hardened block alone:
+# each buffer of a path under it is given the master that reaches the margin at the least setup, with setup
+# kept at port_setup_floor or more, or else the one that adds the most hold.
 proc trade_port_hold {} {
     global port_hold_margin port_setup_floor report
     if {![info exists port_hold_margin]} return
@@ -97,8 +93,7 @@ puts $file "before"
 close $file
 report_corners $report $tree_clocks {SS FF}
 
-# Sign-off's extraction read the top's worst input path 4 ps worse than this stage did (+3.2 against -1.0 ps),
-# so a setup slack under the level's margin counts as a miss, and the repair keeps that margin.
+# A setup slack under the level's margin counts as a miss, and the repair keeps that margin.
 set worst_setup [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack_scene $scene max}]]
 set misses [dict create setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]]
 dict set misses setup_margin [expr {$worst_setup * 1e12 < $setup_margin}]
@@ -270,7 +265,10 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
 save_stage 13_eco
 write_final
 
-extracted_timing $out/final.spef
+extract_like_signoff $out/final.def $out/final.spef
+foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $out/final.spef
+}
 set file [open $report a]
 puts $file "after"
 close $file

@@ -61,15 +61,18 @@ set memory_clock_pins {clk wclk rclk}
 set memory_clock_buffer BUFx16f_ASAP7_75t_L
 
 # timing repair
-# Sign-off's extraction reads the top's input paths into the slices 4 to 5 ps slower than the flow's, so
-# repair keeps 10 ps of setup.
-set setup_margin 10
+# Repair keeps 5 ps of setup, as the slice does. The routed top is extracted as sign-off extracts it, so the
+# ECO stage reads it as sign-off does, within 0.1 ps on paths between registers.
+set setup_margin 5
 set hold_margin 6
-# Sign-off reads the input paths from the top's ports into the slices 6 ps shorter on hold at FF, and 7 to 9 ps
-# longer on setup at SS, than the ECO stage does, so there these paths keep 10 ps of hold and may go to -4 ps
-# of setup.
-set port_hold_margin 10
-set port_setup_floor -4
+# Correlation margin. The input budgets count from the register nearest the mean clock arrival (midway between
+# early and late), and on the extracted top 395 registers lie within 0.1 ps of that mean at SS, about as far as
+# the two timers differ. The two pick different ones, whose early and late arrivals differ by a few ps, so the
+# paths from the top's ports into the slices read 2.8 ps short of sign-off's setup at SS and 1.9 ps short of
+# its hold at FF, on every such path. The gap comes from that choice and can take either sign on another
+# build, so the ECO stage keeps 3 ps of hold on these paths and lets their setup go no lower than 3 ps.
+set port_hold_margin 3
+set port_setup_floor 3
 set hold_buffer_percent 20
 # Repair keeps 10% off every slew limit: sign-off's own extraction read slews up to 3% above the flow's.
 set slew_margin 10
