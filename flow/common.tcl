@@ -138,9 +138,11 @@ proc extract_like_signoff {def spef} {
     puts $file "write_spef $spef.part"
     close $file
     file delete $spef.part
-    exec openroad -no_splash -no_init -threads [env_or FLOW_THREADS 4] -exit $script \
-        > [file rootname $spef].extract.log 2>@1
-    if {![file exists $spef.part]} {
+    set failed [catch {
+        exec openroad -no_splash -no_init -threads [env_or FLOW_THREADS 4] -exit $script \
+            > [file rootname $spef].extract.log 2>@1
+    }]
+    if {$failed || ![file exists $spef.part]} {
         error "extract_like_signoff: no SPEF from $def, see [file rootname $spef].extract.log"
     }
     file rename -force $spef.part $spef
