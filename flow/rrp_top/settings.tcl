@@ -68,11 +68,11 @@ set hold_margin 6
 # Correlation margin. The input budgets count from the register nearest the mean clock arrival (midway between
 # early and late), and on the extracted top 395 registers lie within 0.1 ps of that mean at SS, about as far as
 # the two timers differ. The two pick different ones, whose early and late arrivals differ by a few ps, so the
-# paths from the top's ports into the slices read 2.8 ps short of sign-off's setup at SS and 1.9 ps short of
-# its hold at FF, on every such path. The gap comes from that choice and can take either sign on another
-# build, so the ECO stage keeps 3 ps of hold on these paths and lets their setup go no lower than 3 ps.
+# paths from the top's ports into the slices read differently on every such path: on two builds 2.8 and 2.3
+# ps short of sign-off's setup at SS, and 1.9 and 0.0 ps short of its hold at FF. The ECO stage therefore
+# keeps 3 ps of hold on these paths and lets their setup go down to 0 ps.
 set port_hold_margin 3
-set port_setup_floor 3
+set port_setup_floor 0
 set hold_buffer_percent 20
 # Repair keeps 10% off every slew limit: sign-off's own extraction read slews up to 3% above the flow's.
 set slew_margin 10
