@@ -7,6 +7,17 @@ set_dont_use $dont_use
 # Every port gets a buffer of its own, which repair then keeps.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# output port buffers
+# They drive their pin's load in every cycle of the virus load. Packed into the rows just north of the south
+# register band, they were the slice's worst drop after the row ends, so padding spreads them over more rows.
+set output_buffers {}
+foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == output"] {
+        lappend output_buffers [get_cells -of_objects $pin]
+    }
+}
+set_placement_padding -instances $output_buffers -left $port_buffer_padding -right $port_buffer_padding
 repair_design
 detailed_placement
 

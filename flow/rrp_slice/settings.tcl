@@ -33,7 +33,15 @@ set link_pin_edge 0.1
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m5_straps [list -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset]
+# row-end pairs sit this far inside the row, and only where no regular pair is nearer than the clearance
+set row_end_inset 0.1
+set row_end_clearance 0.6
+set row_end_band 6.0
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # routing
@@ -43,6 +51,8 @@ set route_adjustment 0.0
 set route_rounds 3
 
 # placement
+# sites of padding on each side of an output port buffer
+set port_buffer_padding 2
 set place_density 0.72
 
 # scan: the chains of each clock, by scan_in index
