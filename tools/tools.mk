@@ -33,3 +33,6 @@ $(BUILD)/synth/rrp_top/rrp_top.v: $(call hashes,tools/synth.tcl constraints/rrp_
 
 # equivalence of a level's last netlist with its RTL: LEVEL NETLIST STAGES WORK_DIR RTL_FILES..
 EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh
+
+# equivalence of a mutant with the design: MODULE PATCH WORK_DIR RTL_FILES..
+PROVE_MUTANT = THREADS=$(THREADS) tools/mutant_equiv.sh
