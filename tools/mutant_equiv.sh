@@ -1,6 +1,6 @@
 #!/bin/bash
-# Sequential equivalence of a mutant with the design: MODULE PATCH WORK_DIR RTL_FILES..
-# The patch changes rtl/ as a diff from the project's root. Environment: THREADS (3)
+# Sequential equivalence of a mutant with the design: MODULE PATCH WORK_DIR SOURCES..
+# The patch is a diff from the project's root, applied to copies of the sources. Environment: THREADS (3)
 set -euo pipefail
 
 module=$1
@@ -12,18 +12,16 @@ root=$(pwd)
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${THREADS:-3}
 
-# libraries: cells at SS, then the macros of a slice
+# libraries: cells at SS, then the macros, which stay boxes
 libs=()
 for vt in RVT LVT SLVT; do
     for group in SEQ INVBUF SIMPLE AO OA; do
         libs+=("$(ls $kit/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)")
     done
 done
-if [ "$module" = rrp_slice ]; then
-    for macro in fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64; do
-        libs+=("$kit/$macro.lib")
-    done
-fi
+for macro in fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64; do
+    libs+=("$kit/$macro.lib")
+done
 lib_flags=()
 for lib in "${libs[@]}"; do
     lib_flags+=(--lib "$lib")
