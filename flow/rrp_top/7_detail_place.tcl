@@ -7,6 +7,22 @@ set_dont_use $dont_use
 # Every port gets a buffer of its own, which repair then keeps.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# port buffers
+# The write bus's input buffers switch in every cycle of the virus load, and packed into the rows along the
+# north edge their rails carried about half of the top's worst drop. Padding spreads them, and the output
+# buffers with them, over more rows.
+set port_buffers {}
+foreach {direction side} {input input output output} {
+    foreach port [get_ports -filter "direction == $direction"] {
+        set pins [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == $side"]
+        if {[llength $pins] != 1} { continue }
+        set cell [get_cells -of_objects $pins]
+        if {[string match *_ASAP7_* [get_property $cell ref_name]]} { lappend port_buffers $cell }
+    }
+}
+puts "port buffers padded: [llength $port_buffers]"
+set_placement_padding -instances $port_buffers -left $port_buffer_padding -right $port_buffer_padding
 repair_design
 detailed_placement
 

@@ -42,6 +42,8 @@ set route_adjustment 0.0
 set route_rounds 3
 
 # placement
+# sites of padding on each side of a port buffer
+set port_buffer_padding 2
 set place_density 0.55
 
 # scan: the chains of each clock, by scan_in index; the slices' chains pass through their own ports
