@@ -156,7 +156,7 @@ signoff: views
 	status=0; \
 	signoff run signoff/rrp_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/rrp_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k floorplan-slice floorplan-top slvt-slice slvt-top scan-shift-slice scan-shift-top flat-timing xstate \
+	$(MAKE) -k floorplan-slice floorplan-top slvt-slice slvt-top scan-shift-slice scan-shift-top flat-timing xstate wbus-check \
 		|| status=1; \
 	exit $$status
 
