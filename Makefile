@@ -61,8 +61,7 @@ slvt-slice slvt-top:
 # Each numbered script under flow/ or flow/LEVEL/ is one stage, the level's own script taking the place of a
 # shared one of the same name. Stages run in the order of their numbers, which a plain sort would put 10
 # ahead of 2. A stage reads the database of the stage before it, or the netlist for the first, and saves its
-# own under build/slice/ or build/top/. The views script writes the slice's abstract and
-# its timing view at each corner, one session a corner.
+# own under build/slice/ or build/top/. The top's stages read the slice's abstract and timing views.
 slice_views := $(BUILD)/slice/views/rrp_slice.lef $(foreach corner,SS FF TT,$(BUILD)/slice/views/rrp_slice_$(corner).lib)
 stage_script = $(firstword $(wildcard flow/rrp_$(1)/$(2).tcl flow/$(2).tcl))
 layout_run = FLOW_LEVEL=rrp_$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_THREADS=$(THREADS)
@@ -93,14 +92,37 @@ stage_pairs = $(join $(addsuffix :,$($(1)_stages)),$(wordlist 1,$(words $($(1)_s
 $(foreach level,slice top,$(foreach pair,$(call stage_pairs,$(level)),\
 	$(eval $(call stage_order,$(level),$(word 1,$(subst :, ,$(pair))),$(filter-out none,$(word 2,$(subst :, ,$(pair))))))))
 
-slice_views_script := $(firstword $(wildcard flow/rrp_slice/*_views.tcl))
+# Hand-off views of a level, from its last stage into build/LEVEL/views/. The views script writes the Liberty
+# view and parasitics of one corner a session, and the abstract, netlist and GDS in the SS session. A session
+# of each mode writes that mode's constraints. The top's views need the slice's, its GDS the slice's GDS view.
+views_script := $(firstword $(wildcard flow/*_views.tcl))
+view_corners := SS FF TT
+view_modes := func shift
+level_views = $(addprefix $(BUILD)/$(1)/views/rrp_$(1),.lef .v .gds $(view_corners:%=_%.lib) \
+	$(view_corners:%=_%.spef) $(view_modes:%=.%.sdc))
 
-$(BUILD)/slice/views/rrp_slice_%.lib: $(call hashes,$(slice_views_script) $(BUILD)/slice/$(slice_last).odb) $(slice_inputs)
-	@mkdir -p $(@D)
-	$(call layout_run,slice) FLOW_CORNER=$* $(LAYOUT) $(slice_views_script) > $(BUILD)/slice/views_$*.log 2>&1 \
-		|| (tail -30 $(BUILD)/slice/views_$*.log; exit 1)
+define views_level
+$(BUILD)/$(1)/views/rrp_$(1)_%.lib: $(call hashes,$(views_script) $(BUILD)/$(1)/$($(1)_last).odb) $($(1)_inputs) $(2)
+	@mkdir -p $$(@D)
+	$(call layout_run,$(1)) FLOW_FINAL=$(BUILD)/$(1)/$($(1)_last).odb FLOW_CORNER=$$* $(LAYOUT) $(views_script) \
+		> $(BUILD)/$(1)/views_$$*.log 2>&1 || (tail -30 $(BUILD)/$(1)/views_$$*.log; exit 1)
 
-$(BUILD)/slice/views/rrp_slice.lef: $(BUILD)/slice/views/rrp_slice_SS.lib
+$(BUILD)/$(1)/views/rrp_$(1).%.sdc: $(call hashes,$(views_script) $(BUILD)/$(1)/$($(1)_last).odb constraints/rrp_$(1).%.sdc) \
+		$($(1)_inputs)
+	@mkdir -p $$(@D)
+	$(call layout_run,$(1)) FLOW_FINAL=$(BUILD)/$(1)/$($(1)_last).odb FLOW_MODE=$$* $(LAYOUT) $(views_script) \
+		> $(BUILD)/$(1)/views_$$*.log 2>&1 || (tail -30 $(BUILD)/$(1)/views_$$*.log; exit 1)
+
+$(BUILD)/$(1)/views/rrp_$(1)_%.spef: $(BUILD)/$(1)/views/rrp_$(1)_%.lib
+	@test -f $$@ || (echo "the views session wrote no $$@"; exit 1)
+
+$(BUILD)/$(1)/views/rrp_$(1).lef $(BUILD)/$(1)/views/rrp_$(1).v $(BUILD)/$(1)/views/rrp_$(1).gds: \
+		$(BUILD)/$(1)/views/rrp_$(1)_SS.lib
+	@test -f $$@ || (echo "the views session wrote no $$@"; exit 1)
+endef
+
+$(eval $(call views_level,slice,))
+$(eval $(call views_level,top,$(call hashes,$(BUILD)/slice/views/rrp_slice.gds)))
 
 no-stages-%:
 	@echo "no layout stages under flow/rrp_$*/"; exit 1
@@ -143,8 +165,7 @@ equiv-top: $(BUILD)/top/$(call reached_stage,top).v $(BUILD)/synth/rrp_top/rrp_t
 equiv-slice equiv-top: equiv-%:
 	$(EQUIVALENCE) rrp_$* $< $(BUILD)/synth/rrp_$*/stages $(BUILD)/eq/rrp_$* $(RTL)
 
-# hand-off views: the slice's abstract, netlist, parasitics and timing views, and the GDS of both levels
-views: $(slice_views) $(BUILD)/slice/final.gds $(BUILD)/top/final.gds
+views: $(call level_views,slice) $(call level_views,top)
 
 $(BUILD)/slice/final.gds: $(BUILD)/slice/$(slice_last).odb
 $(BUILD)/top/final.gds: $(BUILD)/top/$(top_last).odb
@@ -152,7 +173,7 @@ $(BUILD)/slice/final.gds $(BUILD)/top/final.gds:
 	@test -f $@ || (echo "the last stage wrote no $@"; exit 1)
 
 # the whole sign-off, slice first since the top needs its passing run, then the project's own checks
-signoff: views
+signoff: views $(BUILD)/slice/final.gds $(BUILD)/top/final.gds
 	status=0; \
 	signoff run signoff/rrp_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/rrp_top.toml -j $(THREADS) || status=1; \
