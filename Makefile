@@ -107,8 +107,8 @@ $(BUILD)/$(1)/views/rrp_$(1)_%.lib: $(call hashes,$(views_script) $(BUILD)/$(1)/
 	$(call layout_run,$(1)) FLOW_FINAL=$(BUILD)/$(1)/$($(1)_last).odb FLOW_CORNER=$$* $(LAYOUT) $(views_script) \
 		> $(BUILD)/$(1)/views_$$*.log 2>&1 || (tail -30 $(BUILD)/$(1)/views_$$*.log; exit 1)
 
-$(BUILD)/$(1)/views/rrp_$(1).%.sdc: $(call hashes,$(views_script) $(BUILD)/$(1)/$($(1)_last).odb constraints/rrp_$(1).%.sdc) \
-		$($(1)_inputs)
+$(BUILD)/$(1)/views/rrp_$(1).%.sdc: $(call hashes,$(views_script) $(BUILD)/$(1)/$($(1)_last).odb \
+		$(view_modes:%=constraints/rrp_$(1).%.sdc)) $($(1)_inputs)
 	@mkdir -p $$(@D)
 	$(call layout_run,$(1)) FLOW_FINAL=$(BUILD)/$(1)/$($(1)_last).odb FLOW_MODE=$$* $(LAYOUT) $(views_script) \
 		> $(BUILD)/$(1)/views_$$*.log 2>&1 || (tail -30 $(BUILD)/$(1)/views_$$*.log; exit 1)
