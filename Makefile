@@ -178,7 +178,7 @@ signoff: views $(BUILD)/slice/final.gds $(BUILD)/top/final.gds
 	signoff run signoff/rrp_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/rrp_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k floorplan-slice floorplan-top slvt-slice slvt-top scan-shift-slice scan-shift-top flat-timing xstate wbus-check \
-		|| status=1; \
+		ir-stack-signoff || status=1; \
 	exit $$status
 
 # the project's own checks must fail on their bad inputs
