@@ -80,3 +80,5 @@ ir-stack-check:
 	grep -q 'top_cut/ir/VSS.voltage.csv:5: 4 fields where the header has 6' $(ir_dir)/check/stack_cut.txt
 	! $(ir_stack_case) $(ir_stack_cases)/no_such_run 2> $(ir_dir)/check/stack_missing.txt
 	grep -q 'no_such_run/ir: no log states a supply voltage' $(ir_dir)/check/stack_missing.txt
+	! $(ir_stack_case) $(ir_stack_cases)/top_no_power 2> $(ir_dir)/check/stack_no_power.txt
+	grep -q 'u_slice0 draws no power' $(ir_dir)/check/stack_no_power.txt

@@ -14,9 +14,9 @@ COLUMNS = ("Instance", "Layer", "X location", "Y location", "Voltage")
 REQUIREMENT_PCT = 3.0
 LOAD_FACTOR = 1.25
 
-# The top draws a slice's current at one node tied to all of its M6 pins, so the pins near a bump carry most
-# of it and the node reads less than the pins over the slice's far corner. We add this share of the node's
-# drop to every slice. The value is set before the spread run and is replaced by its figure.
+# The top draws a slice's current at one node tied to all of its M6 pins. With u_slice2's current spread over
+# its VDD stripes instead, the top's drop over the slice's worst cell was 1.6 mV below the node's 10.2 mV, so
+# this share covers that case (run record "Stacked IR drop of the slice and the top").
 NODE_MARGIN_SHARE = 0.25
 
 
@@ -77,12 +77,33 @@ def read_drops(path, ground, supply, wanted=None):
     return worst, found
 
 
+def check_slice_power(top_run):
+    """A top run whose slices drew no power reads a node drop near zero, so it must not be stacked."""
+    table = top_run / "power" / "instances.tsv"
+    if not table.is_file():
+        raise BadInput(f"{table}: no such file")
+    power = {}
+    for number, line in enumerate(table.read_text().splitlines(), start=1):
+        fields = line.split("\t")
+        if fields[0] in SLICES:
+            try:
+                power[fields[0]] = float(fields[-1])
+            except ValueError:
+                raise BadInput(f"{table}:{number}: cannot read '{line}'")
+    for instance in SLICES:
+        if instance not in power:
+            raise BadInput(f"{table}: no power of {instance}")
+        if power[instance] <= 0:
+            raise BadInput(f"{table}: {instance} draws no power in the top's run")
+
+
 def stack_corner(name, slice_run, top_run, nets, grounds, margin_share):
     """Rows of (corner, net, slice, top node mV, margin mV, slice worst mV, sum mV, supply V)."""
     supply = read_supply(slice_run)
     top_supply = read_supply(top_run)
     if abs(top_supply - supply) > 1e-6:
         raise BadInput(f"{name}: the slice run states {supply:g} V and the top run {top_supply:g} V")
+    check_slice_power(top_run)
     rows = []
     for net in nets:
         ground = net in grounds
