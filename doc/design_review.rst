@@ -325,8 +325,8 @@ slice's node, read at about 7 to 8 mV from its map.
      - The stacked script carries a margin for this, measured once by a run
        that spreads one slice's current over its area under the top's grid,
        on the rail and slice where the worst cell is far from a bump.
-     - the stacked IR script and its measurement run (run record "Stacked IR
-       across the levels")
+     - the stacked IR script and its measurement run (run record "Stacked IR drop
+       of the slice and the top")
    * - L4
      - medium
      - Sign-off measures power at the typical corner (0.7 V), while the
@@ -335,7 +335,8 @@ slice's node, read at about 7 to 8 mV from its map.
        typical corner reads about 2.1% at SS.
      - The stacked script takes the worse of the typical corner and one IR
        run at SS at each level.
-     - the stacked IR script (run record "Stacked IR across the levels")
+     - the stacked IR script (run record "Stacked IR drop of the slice
+       and the top")
    * - L5
      - medium
      - The new shares are far from the measured figures, and no trial shows

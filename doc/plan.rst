@@ -939,6 +939,15 @@ read less than the slice's cells see far from a bump. The script carries a
 margin for this, measured once with one slice's current spread over its area
 under the top's grid (L3).
 
+On the build of 6719fb9 the script's inputs gave about 4.8% at 1.25 times on
+VDD for ``u_slice2`` (10.2 mV at the top's node, 2.5 mV of margin and the
+slice's 14.2 mV), against 3%. At SS the slice draws 141 mW and its drop stays
+at 2.03%, so the slow corner does not raise the slice's share. With the
+current of ``u_slice2`` spread over its M6 VDD stripes, the top's drop under
+the slice's worst cell was 8.6 mV against 10.2 mV at the node (run record
+"Stacked IR drop of the slice and the top"). The slice's grid is derived in
+the run record "Slice grid from its current".
+
 The top takes the larger part because the spreading from each bump dominates.
 At 10 mW per VDD bump the current per bump is about 2.4 times that of a grid
 that dropped 1.3 to 2.7% on this kit with sparse straps. The top therefore
