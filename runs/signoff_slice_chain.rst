@@ -1,5 +1,5 @@
 Whole sign-off run of the slice with the read-data chain
-=======================================================
+========================================================
 
 The whole ``signoff run`` of ``rrp_slice`` (``--record``, 4 jobs) ran on
 the build of commit 5f0a3ff (``slice_read_chain.rst``), in a copy of the

@@ -32,7 +32,8 @@ macros         pass    11 of 11 items
 drc            pass    408 of the die's 2,040 windows
 parasitics,    pass
 electrical,
-slack, corners
+slack,
+corners
 =============  ======  ============================================================
 
 Excerpts::

@@ -9,16 +9,16 @@ column there, the nets whose global-route guides on M3 or M5 cross a
 horizontal line were counted and traced through buffers to their drivers
 and loads. At y = 160 um, 3,510 nets crossed, among them:
 
-=================================================  =======
-nets crossing y = 160 um                            count
-=================================================  =======
-write bus, stage to stage                           600
-write data to the upper banks                       471
-raw read data of banks 0 to 2, going north          510
-read mux partial words (banks 0 and 1), going north 364
-read mux output to the output register              108
-bucket banks and their logic                        about 350
-=================================================  =======
+====================================================  =======
+nets crossing y = 160 um                              count
+====================================================  =======
+write bus, stage to stage                             600
+write data to the upper banks                         471
+raw read data of banks 0 to 2, going north            510
+read mux partial words (banks 0 and 1), going north   364
+read mux output to the output register                108
+bucket banks and their logic                          about 350
+====================================================  =======
 
 Synthesis had built the 4-to-1 read mux as a tree (an AO32 for banks 0 and
 1, an AO221 for the rest), so between banks 2 and 3 two words ran north: the
@@ -45,7 +45,7 @@ figure                             as built      link store    read chain and  c
                                    (83c1e79)     north         link north      bucket straps
                                                                (kept)
 =================================  ============  ============  ==============  ===============
-nets crossing y = 140 / 160 um     3,541/3,510   3,583/3,556   3,169/3,032     3,249/3,295
+nets crossing y = 140 / 160 um                        3,541/3,510   3,583/3,556   3,169/3,032     3,249/3,295
 first route: tightest area         138%          138%          122%            124%
 first route: share above 100%      43.5%         41.3%         37.6%           40.0%
 after repair: tracks over 115%     63,652        66,017        54,905          47,600
