@@ -45,7 +45,7 @@ figure                             as built      link store    read chain and  c
                                    (83c1e79)     north         link north      bucket straps
                                                                (kept)
 =================================  ============  ============  ==============  ===============
-nets crossing y = 140 / 160 um                        3,541/3,510   3,583/3,556   3,169/3,032     3,249/3,295
+nets crossing y = 140 / 160 um     3,541/3,510   3,583/3,556   3,169/3,032     3,249/3,295
 first route: tightest area         138%          138%          122%            124%
 first route: share above 100%      43.5%         41.3%         37.6%           40.0%
 after repair: tracks over 115%     63,652        66,017        54,905          47,600
