@@ -52,5 +52,15 @@ Sign-off's IR check on it (``--only ir``) read:
 
 The planned hot spots are gone, and the worst now lies in the middle of the
 logic column at about 118.5 um, where the write bus's middle register row
-stands. It has not been worked yet, and the build of the current commit has
-had no IR run. The slice stays open at 1.36% against 1.0%.
+stands. It has not been worked yet. The build of aebbc30, the same scripts on the
+flow that extracts as sign-off does, read 1.35% on VDD (9.45 mV at the same
+cell) and 1.22% on VSS in the same check, and its routed checks (placement,
+macros, grid, routing, slack) pass with setup +7.8 ps and hold +6.0 ps. The
+slice stays open at 1.35% against 1.0%.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1175 s
+   figures: die_area_um2=34034 core_area_um2=27472 setup_slack_ns=0.007839 hold_slack_ns=0.006026
+   fail drop/VDD: 1.3496 % (at most 1), 9.45 mV at _082847_ (68.688, 118.53)
+   fail drop/VSS: 1.2223 % (at most 1), 8.56 mV at _078304_ (67.716, 118.8)
