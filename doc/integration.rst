@@ -241,9 +241,10 @@ limit (HOST_CREDITS) of at least 4 to take one completion per cycle. The
 reset value of 16 is enough. The host port of a completion is fixed from
 PORT_MAP when it enters the crossbar, so completions already inside keep their
 port after a PORT_MAP write. With every slice spread over all four host ports
-the block releases about 600 to 650 completions per 1,000 cycles a slice
-(619 on average in the bench's contend run), and one per cycle a slice when
-each slice's flows map to a host port of their own.
+the block releases 636 to 649 completions per 1,000 cycles a slice (642 on
+average), and slices 0 and 1 sharing host port 2 release 630 and 751, in
+the bench's contend run on the RTL of bc6563c. It releases one per cycle a
+slice when each slice's flows map to a host port of their own.
 
 The AHB slave answers with these wait states, counted in hclk cycles.
 
@@ -337,8 +338,8 @@ A rising edge of ``mbist_start`` runs March C- on all 56 macros in parallel.
 three clk cycles. The run takes 1,282 clk cycles, then the bucket and
 counter memories are cleared. A start during a run is ignored.
 ``mbist_done`` rises when it has finished and stays high until the next
-start, and ``mbist_fail`` is valid while ``mbist_done`` is high. Both are
-also readable in STATUS. The run stops the pacing and loses queued
+start or ``rst_n``, and ``mbist_fail`` is valid while ``mbist_done`` is high.
+Both are also readable in STATUS. The run stops the pacing and loses queued
 completions, so it belongs in test or in a quiet period of the memory
 controllers.
 

@@ -66,7 +66,7 @@ scan_in                     in     80     chain inputs: [16s+15:16s] slice s, [7
                                           clk, [79] top on hclk
 scan_out                    out    80     chain outputs, numbered as scan_in
 mbist_start                 in     1      a rising edge starts memory BIST (asynchronous, synchronized to clk)
-mbist_done                  out    1      high once a BIST run has finished, until the next start
+mbist_done                  out    1      high once a BIST run has finished, until the next start or rst_n
 mbist_fail                  out    1      result of the last BIST run, valid while mbist_done is high
 mc<c>_valid                 in     1      completion from memory controller c
 mc<c>_data                  in     512    completion data
@@ -122,7 +122,7 @@ Latency is counted in rising edges of clk at the ports. A completion taken at
 edge k (``mcN_valid`` and ``mcN_ready`` high) is on ``host<p>_valid`` after edge
 k+14 at the latest, given a flow with allowance, PORT_MAP's port idle with
 credits, and no other eligible flow in its slice. The slice's output register
-loads by edge k+9, and the host output register by 4 edges after that.
+loads by edge k+10, and the host output register at most 4 edges after that.
 
 Write bus
 ---------

@@ -458,13 +458,14 @@ credits on flows toward the other ports.
 Completions for a port have to queue before the port is marked, but not many.
 The slice's search sees a change of ``port_busy`` only several cycles later,
 and a FIFO that stops taking completions for a port as soon as one waits runs
-dry before the search sends more. An earlier rule, which marked a port as soon
-as its head had waited a cycle or one of its completions sat in a slot, did
-exactly that. Slices 0 and 1 that shared port 2 (slice 1 also sending to port
-0) then released 478 and 740 per mille, below the rates with no rule at all
-(Cloverleaf-RRP design review, later finding 9). A rule that marked the port
-only once the FIFO was nearly full let a FIFO fill behind a blocked head, and
-the bench's rst_core run then missed its 500-cycle drain.
+dry before the search sends more. A rule that marks a port as soon as its
+head has waited a cycle or one of its completions sits in a slot does exactly
+that. With it, slices 0 and 1 sharing port 2 (slice 1 also sending to port 0)
+release 478 and 740 per mille, below the rates with no rule at all
+(Cloverleaf-RRP design review, later finding 9). A rule that marks the port
+only once the FIFO is nearly full lets a FIFO fill behind a blocked head, and
+the bench's rst_core run then misses its 500-cycle drain (run record
+"Crossbar port_busy rule").
 
 For example, let port 2 take one completion every 40 cycles while slice 0
 holds older completions for port 2 and younger ones for port 0. The search
@@ -474,10 +475,9 @@ that a departing port 2 completion frees goes to a port 0 completion. With
 the rule off, port 0 would get nothing until every older port 2 completion
 had left.
 
-With every slice spread over all four ports the bench's contend run measures
-636 to 649 per mille a slice, with a mean of 642 per mille at FLOWS =
-128. With slices 0 and 1 sharing port 2 as above, it records 630 and 751
-per mille.
+The bench's contend run measures the rates with this rule, once with every
+slice spread over all four ports and once with slices 0 and 1 sharing port 2
+as above. Its figures are in the table of section Verification.
 
 Counters
 ~~~~~~~~
@@ -517,7 +517,7 @@ Latency
 A completion taken at edge k (``mc_valid`` and ``mc_ready`` high) must be on
 ``host<p>_valid`` after edge k+14 at the latest, given tokens, its port idle
 with credits, and no other eligible flow in its slice. The interface gives the
-slice up to edge k+9 to load its output register and the top four edges more
+slice up to edge k+10 to load its output register and the top four edges more
 to load the host output register. As built the path takes 8 edges.
 
 =====  ============================================================  =====
@@ -972,15 +972,17 @@ Verification
 The testbench is written from the Cloverleaf-RRP interface and checks every
 run against the reference model. The runs and what each covers are listed in
 the Cloverleaf-RRP design review. The figures that this plan records are
-below. The bench figures come from its runs at FLOWS = 128 on the RTL with the
-search's fallback (run record "Slice size on the present RTL: FLOWS = 128").
+below. The bench figures come from its runs at FLOWS = 128 on the RTL of
+bc6563c, which has the present ``port_busy`` rule of the crossbar (run record
+"Crossbar port_busy rule").
 
 =======================================  ===========  ==================================================
 figure                                   target       result
 =======================================  ===========  ==================================================
 releases per 1,000 cycles, worst slice   1,000        1,000 (``sustained``)
 latency in clk edges                     14 at most   8 (``latency``)
-releases per 1,000 cycles, contended     recorded     600 to 650 a slice, mean 619 (``contend``)
+releases per 1,000 cycles, contended     recorded     636 to 649 a slice, mean 642 (``contend``)
+releases per 1,000 cycles, shared port   recorded     630 and 751, slices 0 and 1 on port 2 (``contend``)
 release order bound, nearly full         met          met at FLOWS = 128 and 144 (``nearfull``)
 top strip global-route overflow          none         not recorded yet
 static IR drop, slice and top            1.0%, 1.4%   see the README's target table
