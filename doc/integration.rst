@@ -354,3 +354,10 @@ to 0x7F). A memory controller must never send a completion with
 effect. Bucket and counter registers of the flows that do not exist read as
 zero and ignore writes, so software should keep its accesses to flows 0x00 to
 0x7F.
+
+The 256 entries of a slice's reorder buffer are shared by all its flows. A
+flow without allowance keeps its completions in the buffer, and once they fill
+it ``mc<c>_ready`` stays low for every flow of that slice until the flow gets
+allowance (Cloverleaf-RRP interface, section Memory controller input). The
+memory controller or the software that paces it must therefore keep each
+flow's reads in flight within what its bucket releases.

@@ -30,7 +30,9 @@ TOP_CHAINS     16       scan chains of the top's own logic (15 on clk, 1 on hclk
 A flow is named by the 8-bit field ``{logical device[3:0], QoS group[3:0]}``.
 With FLOWS below 256 only logical devices 0 to FLOWS/16-1 exist, and a memory
 controller must never send a completion of another flow. Bucket and counter
-registers of a flow that doesn't exist read as zero and ignore writes.
+registers of a flow that doesn't exist read as zero and ignore writes, with
+OKAY and no wait state. They are still core-side registers, so an access to
+one gets ERROR while the core is in reset.
 
 Clocks and resets
 -----------------
@@ -93,14 +95,26 @@ Memory controller input
 -----------------------
 
 ``mcN_ready`` is a register output. A completion is taken on each rising edge of
-clk where both ``mcN_valid`` and ``mcN_ready`` are high. Ready is low while the
-core is in reset, during memory BIST and while the buckets are being cleared
-after either. Ready is high whenever at least two reorder-buffer entries are
-free outside the bank with the most free entries, and more entries are free
-than completions are taken but not yet written. (The rule keeps one entry
+clk where both ``mcN_valid`` and ``mcN_ready`` are high. ``mcN_valid`` may fall
+again before its completion is taken, and an edge with either low takes
+nothing. Ready is low while the core is in reset, during memory BIST and while
+the buckets are being cleared after either. Ready is high whenever at least
+two reorder-buffer entries are free outside the bank with the most free
+entries, and more entries are free than completions are taken but not yet
+written. (The rule keeps one entry
 outside whichever bank the release side reads in the write cycle.) With a
 buffer no more than 190 entries full, ready stays high, because at least two
 of 66 free entries then lie outside any one bank of 64.
+
+The 256 entries are shared by all flows of the slice, and no flow has a share
+of its own. Completions of a flow without allowance stay in the buffer, and
+once they fill it ``mcN_ready`` stays low for every flow of the slice until
+that flow gets allowance and its completions leave. For example, when 300 completions of a
+flow with BURST, RATE and TOKENS at 0 are followed by 20 of a flow with a full
+bucket, none of the 20 is taken until the first flow gets tokens. The system
+must keep the completions that each flow has in flight within what its bucket
+releases, for example by holding back the reads of a flow whose bucket is
+empty.
 
 Host port output
 ----------------
@@ -110,7 +124,10 @@ with the credit limit of register HOST_CREDITS and a count of zero outstanding
 completions. Each cycle with ``host<p>_valid`` high adds one to the count, and
 each cycle with ``host<p>_credit`` high takes one away. ``host<p>_valid`` is
 only raised while the count is below the limit. The count is cleared by rst_n.
-Credits returned beyond the count are ignored.
+Credits returned beyond the count are ignored. A receiver must return a
+credit no earlier than the cycle after the ``host<p>_valid`` cycle of the
+completion it frees, because a credit in that same cycle is checked against
+the count without that completion.
 
 A completion goes to the host port that PORT_MAP assigns to its logical
 device. Completions of one flow leave in the order in which they were taken.
@@ -276,17 +293,34 @@ shadowed register completes on the AHB side at once; the core uses the new
 value within 20 clk cycles. A core-side access holds ``ahb_hreadyout`` low until
 the core has answered.
 
+A new REFILL_PERIOD applies to the interval under way. The next tick comes
+when the cycles since the last tick reach the new period, or at once (two clk
+edges after the core takes the value) if they already have.
+
+FILL leaves the allowances as they are, so they change at the next refill. A
+read of FILL returns 0, and writes to ID, STATUS, ALLOW and COUNT are ignored.
+These accesses get OKAY with no wait state, except that those to the
+core-side registers (FILL, ALLOW and COUNT) get ERROR while the core is in
+reset.
+
 Resets alone
 ------------
 
 rst_n alone (hresetn high): the core logic is reset and its buckets, allowances,
 queues and counters are cleared. ``mcN_ready`` and ``host<p>_valid`` are low from the
 edge where rst_n is sampled low until the slice has cleared its buckets. Queued
-completions are lost. The AHB registers keep their values and are sent to the
-core again when it leaves reset. A core-side access pending when rst_n is
+completions are lost. The AHB registers keep their values. The core holds the
+reset values of the register map, so it releases nothing, until STATUS[0]
+rises. The shadowed settings are then sent again, and the core uses them
+within 20 clk cycles of that rise. A core-side access pending when rst_n is
 asserted ends with an ERROR response (or OKAY, if the core had answered it
-before the reset reached the core), and core-side accesses during the reset
-get ERROR. The write bus keeps running.
+before the reset reached the core). A core-side access whose address phase
+comes more than about 2 clk and 3 hclk cycles after rst_n falls gets ERROR,
+and so does every one after it until STATUS[0] reads 1. The reset
+synchronizer asserts at once, the 2 clk cycles pass in the top's reset
+register and the core's ready register, and the 3 hclk cycles in the
+two-stage status synchronizer, one of them for metastability. The write bus
+keeps running.
 
 hresetn alone (rst_n high): the AHB registers return to their reset values, but
 the core keeps pacing with the settings it holds. An access that was pending in
@@ -300,5 +334,8 @@ Memory BIST
 A rising edge of ``mbist_start`` runs a March C- test on all 56 macros in
 parallel. The run stops the pacing: ready is low and queued completions are
 lost. When it ends, ``mbist_done`` rises and ``mbist_fail`` tells whether any
-macro read a wrong value. A start during a run is ignored. The buckets and counters are then cleared as after
-a reset.
+macro read a wrong value. The buckets and counters are then cleared as after
+a reset. A start during a run is ignored.
+
+A run keeps the shadowed settings and the host credit counts. The time base
+is held while the run lasts and starts a new refill period when it ends.
