@@ -258,7 +258,7 @@ ERROR response                         1 (the two-cycle response)
 =====================================  ===========
 
 A write to a shadowed register completes at once, and the core uses the new
-settings at most 9 clk cycles later.
+settings within 20 clk cycles.
 
 Resets and sequencing
 ---------------------

@@ -385,10 +385,13 @@ side. A write completes on the AHB side at once and sends the whole set to the
 core over two four-phase request and acknowledge channels that take turns,
 so that a new set can leave as soon as the previous one is acknowledged,
 without waiting for its request and acknowledge to return low.
-The core has the new values at most 9 clk cycles after the write, well within
-the 20 cycles that the interface allows. Per-flow accesses (bucket fields,
-FILL and counters) use a channel of their own, and the slave holds
-``ahb_hreadyout`` low until the core answers.
+A lone write reaches the core within 4 clk cycles. A write made while the
+other channel still waits for its acknowledge leaves only once that
+acknowledge has crossed back, so it reaches the core within about 8 clk and
+3 hclk cycles (17 clk cycles at the nominal clocks), inside the 20 that the
+interface allows. Per-flow accesses (bucket fields, FILL and counters) use a
+channel of their own, and the slave holds ``ahb_hreadyout`` low until the
+core answers.
 
 The wait states of a word access, in hclk cycles, are these.
 
