@@ -66,7 +66,7 @@ Architecture review
      - medium
      - Counted at the ports the latency came to 15 cycles, because the input
        register's capture edge was left out of 10 + 4.
-     - Input register at edge k, slice output register by k+9, host output
+     - Input register at edge k, slice output register by k+10, host output
        register within 4 edges more, ``host_valid`` after edge k+14 at the
        latest.
      - ``latency`` (``latency_max_cycles`` at most 14)
