@@ -10,6 +10,15 @@ RTL := $(sort $(wildcard rtl/*.v))
 MODELS := $(sort $(wildcard macros/*.v))
 PYTHON ?= python3
 
+# Every slice takes the top's FLOWS, and the slice is also synthesized and laid out alone, so both levels are
+# built at the top's default. The slice's own default must be the same, because sign-off checks the slice's
+# netlist against its RTL.
+FLOWS := $(shell sed -n 's/^ *parameter FLOWS = \([0-9][0-9]*\)$$/\1/p' rtl/rrp_top.v)
+slice_flows := $(shell sed -n 's/^ *parameter FLOWS = \([0-9][0-9]*\),$$/\1/p' rtl/rrp_slice.v)
+ifneq ($(FLOWS),$(slice_flows))
+$(error FLOWS is '$(FLOWS)' for the top and '$(slice_flows)' in rtl/rrp_slice.v; they must agree)
+endif
+
 # Stages are redone when the content of an input changes, not its date. Each input has a stamp that holds its
 # hash and is rewritten only when the hash differs, and targets depend on the stamps.
 hashes = $(patsubst %,$(BUILD)/hash/%.sha,$(1))
