@@ -19,8 +19,8 @@ LINT = gatesyn lint --rules chip --portable --empty-blackboxes --ours tools/lint
 lint-rtl: $(RTL)
 	$(LINT) --top rrp_top --top rrp_slice $(RTL)
 
-# synthesis at the slow corner
-synthesize = mkdir -p $(@D) && THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) $(@D) constraints/$(1).func.sdc $(RTL) \
+# synthesis at the slow corner, both levels at the top's FLOWS
+synthesize = mkdir -p $(@D) && FLOWS=$(FLOWS) THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) $(@D) constraints/$(1).func.sdc $(RTL) \
 	> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 $(BUILD)/synth/rrp_slice/rrp_slice.v: $(call hashes,tools/synth.tcl constraints/rrp_slice.func.sdc $(RTL))
