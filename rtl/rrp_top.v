@@ -193,7 +193,9 @@ module rrp_top #(
   wire [3:0] bkt_ack;
   wire [127:0] bkt_rdata;
 
-  rrp_slice u_slice0 (
+  rrp_slice #(
+    .FLOWS(FLOWS)
+  ) u_slice0 (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -231,7 +233,9 @@ module rrp_top #(
     .slice_ready(slice_ready[0])
   );
 
-  rrp_slice u_slice1 (
+  rrp_slice #(
+    .FLOWS(FLOWS)
+  ) u_slice1 (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -269,7 +273,9 @@ module rrp_top #(
     .slice_ready(slice_ready[1])
   );
 
-  rrp_slice u_slice2 (
+  rrp_slice #(
+    .FLOWS(FLOWS)
+  ) u_slice2 (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -307,7 +313,9 @@ module rrp_top #(
     .slice_ready(slice_ready[2])
   );
 
-  rrp_slice u_slice3 (
+  rrp_slice #(
+    .FLOWS(FLOWS)
+  ) u_slice3 (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
