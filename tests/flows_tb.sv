@@ -186,12 +186,18 @@ module flows_tb;
     expect_value($sformatf("%s of slice %0d flow %02h", names[field], s, f), value, expected);
   endtask
 
-  // A refill tick moves the tokens into the allowance, so their sum is what the fill gave.
+  // A refill moves the tokens into the allowance, so their sum is what the fill gave. The sum counts only
+  // when the allowance reads the same before and after the tokens, with no refill in between.
   task automatic expect_filled(input int s, input int f, input longint burst);
     logic [31:0] tokens;
     logic [31:0] allowance;
-    ahb_read(bucket_addr(s, f, 0), tokens);
-    ahb_read(bucket_addr(s, f, 3), allowance);
+    logic [31:0] allowance_after;
+    ahb_read(bucket_addr(s, f, 3), allowance_after);
+    do begin
+      allowance = allowance_after;
+      ahb_read(bucket_addr(s, f, 0), tokens);
+      ahb_read(bucket_addr(s, f, 3), allowance_after);
+    end while (allowance_after != allowance);
     expect_value($sformatf("TOKENS + ALLOW of slice %0d flow %02h", s, f), tokens + allowance, burst);
   endtask
 
