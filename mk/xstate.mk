@@ -19,3 +19,26 @@ xstate-bad:
 		XSTATE_RTL="$(filter-out rtl/rrp_mbist.v,$(RTL)) tests/cases/rrp_mbist_unreset.v"
 	grep -q 'mbist_done is unknown' $(xstate_work)/bad/xstate.log
 	grep -q '^XSTATE FAIL' $(xstate_work)/bad/xstate.log
+
+# Four-state run of a PORT_MAP write whose last edge finds hresetn unknown: the channels to the core and the
+# core's settings must stay known, and the core must hold the old set or the new one.
+SETTINGS_RTL ?= $(RTL)
+settings_work = $(BUILD)/w_settings
+
+.PHONY: settings-cut settings-cut-run settings-cut-bad
+
+settings-cut: settings-cut-bad settings-cut-run
+
+settings-cut-run:
+	@mkdir -p $(settings_work)
+	$(call simulate_bench,settings_cut_tb,tests/settings_cut_tb.sv $(SETTINGS_RTL) $(MODELS) $(xstate_cells)) \
+		> $(settings_work)/settings.log 2>&1; status=$$?; grep -E '^(SETTINGS|the core)|unknown at' $(settings_work)/settings.log | head -12; \
+		grep -q '^SETTINGS PASS' $(settings_work)/settings.log && test $$status -eq 0
+
+settings-cut-bad:
+	@mkdir -p $(settings_work)/bad
+	patch -s -o $(settings_work)/bad/rrp_regs.v rtl/rrp_regs.v tests/cases/settings_raw_hresetn.diff
+	! $(MAKE) --no-print-directory settings-cut-run settings_work=$(settings_work)/bad \
+		SETTINGS_RTL="$(filter-out rtl/rrp_regs.v,$(RTL)) $(settings_work)/bad/rrp_regs.v"
+	grep -q 'a settings request is unknown' $(settings_work)/bad/settings.log
+	grep -q '^SETTINGS FAIL' $(settings_work)/bad/settings.log

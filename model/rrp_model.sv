@@ -138,6 +138,9 @@ module rrp_model #(
   longint burst [4][256];
   longint rate [4][256];
   logic changing [4][256];
+  logic dropped_possible [4][256];
+  longint dropped_burst [4][256];
+  longint dropped_rate [4][256];
   longint burst_before [4][256];
   longint rate_before [4][256];
   longint anchor_time [4][256];
@@ -327,6 +330,7 @@ module rrp_model #(
         burst[s][f] = 0;
         rate[s][f] = 0;
         changing[s][f] = 1'b0;
+        dropped_possible[s][f] = 1'b0;
         counted[s][f] = 0;
         settle_at[s][f] = 0;
         flow_released[s][f] = 0;
@@ -358,6 +362,11 @@ module rrp_model #(
     end
     new_burst = fill ? value : (field == 1) ? value : burst[s][f];
     new_rate = fill ? fill_rate : (field == 2) ? value : rate[s][f];
+    if (dropped_possible[s][f]) begin
+      dropped_burst[s][f] = (fill || field == 1) ? new_burst : dropped_burst[s][f];
+      dropped_rate[s][f] = (fill || field == 2) ? new_rate : dropped_rate[s][f];
+      dropped_possible[s][f] = (dropped_burst[s][f] != new_burst) || (dropped_rate[s][f] != new_rate);
+    end
     new_room = room;
     if (fill || field == 0) begin
       new_room = larger_of(room, value + smaller_of(ALLOW_MAX, room) + waiting[s][f].size());
@@ -384,6 +393,40 @@ module rrp_model #(
     set_anchor(s, f, room_now(s, f), rate[s][f], burst[s][f]);
     settle_at[s][f] = cycle + period_high() + REFILL_DELAY;
     settles_pending = settles_pending + 1;
+  endtask
+
+  // A write that hresetn cut short may have been dropped before it reached
+  // the core, so the values from before it stay possible until a read of
+  // the field tells which.
+  task automatic late_change_end(input int s, input int f);
+    longint burst_dropped;
+    longint rate_dropped;
+    if (!changing[s][f]) begin
+      return;
+    end
+    burst_dropped = burst_before[s][f];
+    rate_dropped = rate_before[s][f];
+    bucket_change_end(s, f, 1'b1);
+    if (burst_dropped != burst[s][f] || rate_dropped != rate[s][f]) begin
+      dropped_possible[s][f] = 1'b1;
+      dropped_burst[s][f] = burst_dropped;
+      dropped_rate[s][f] = rate_dropped;
+      set_anchor(s, f, room_now(s, f), larger_of(rate[s][f], rate_dropped), larger_of(burst[s][f], burst_dropped));
+    end
+  endtask
+
+  task automatic resolve_dropped(input int s, input int f, input longint value, input longint applied, input longint dropped);
+    if (!dropped_possible[s][f] || changing[s][f] || applied == dropped) begin
+      return;
+    end
+    if (value == dropped) begin
+      burst[s][f] = dropped_burst[s][f];
+      rate[s][f] = dropped_rate[s][f];
+      dropped_possible[s][f] = 1'b0;
+    end
+    else if (value == applied) begin
+      dropped_possible[s][f] = 1'b0;
+    end
   endtask
 
   // A refill has surely passed since the last write, so tokens and allowance
@@ -953,7 +996,8 @@ module rrp_model #(
     return (field == 2'd2) ? longint'(value[19:0]) : longint'(value[21:0]);
   endfunction
 
-  // hresetn leaves a bucket write in the core, which finishes it later
+  // hresetn leaves a bucket write in the core, which finishes it later or
+  // drops it
   task automatic late_write_start();
     late_write_t late;
     late.due = cycle + 300;
@@ -972,12 +1016,12 @@ module rrp_model #(
     if (late.fill) begin
       for (int slice = 0; slice < 4; slice++) begin
         for (int flow = 0; flow < 256; flow++) begin
-          bucket_change_end(slice, flow, 1'b1);
+          late_change_end(slice, flow);
         end
       end
     end
     else begin
-      bucket_change_end(late.slice, late.flow, 1'b1);
+      late_change_end(late.slice, late.flow);
     end
   endtask
 
@@ -1045,11 +1089,13 @@ module rrp_model #(
         end
       end
       2'd1: begin
+        resolve_dropped(s, f, longint'(value), burst[s][f], dropped_burst[s][f]);
         if (longint'(value) != burst[s][f] && !(changing[s][f] && longint'(value) == burst_before[s][f])) begin
           fail($sformatf("BURST of slice %0d flow %02h reads %0d, expected %0d", s, f, value, burst[s][f]));
         end
       end
       2'd2: begin
+        resolve_dropped(s, f, longint'(value), rate[s][f], dropped_rate[s][f]);
         if (longint'(value) != rate[s][f] && !(changing[s][f] && longint'(value) == rate_before[s][f])) begin
           fail($sformatf("RATE of slice %0d flow %02h reads %0d, expected %0d", s, f, value, rate[s][f]));
         end

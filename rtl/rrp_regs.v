@@ -5,6 +5,8 @@
 // accesses go over another one while the slave holds hreadyout low. No
 // channel is cleared by hresetn, so a transfer under way always finishes
 // cleanly, and each gives up only when the core is seen out of service.
+// What a channel sends is staged first and leaves only once a synchronized
+// copy of hresetn shows that the master still drove the bus when it was taken.
 module rrp_regs #(
   parameter FLOWS = 128
 ) (
@@ -65,6 +67,23 @@ module rrp_regs #(
   localparam KIND_WRITE = 2'd1;
   localparam KIND_FILL = 2'd2;
   localparam KIND_COUNT = 2'd3;
+
+  // hresetn for the staging registers
+  // hresetn may fall at any phase of hclk, so only this synchronizer samples
+  // it for the channels. The slave itself takes the pin at once, because its
+  // release is synchronous and the master may start a transfer in the next
+  // cycle.
+  wire hresetn_seen;
+
+  rrp_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(0)
+  ) u_hresetn_sync (
+    .clk(hclk),
+    .rst_n(1'b1),
+    .d(hresetn),
+    .q(hresetn_seen)
+  );
 
   // core status into hclk
   // These synchronizers have no reset: the handshakes must see the core
@@ -145,13 +164,13 @@ module rrp_regs #(
   reg [31:0] core_rdata;
   reg access_req_q;
   reg access_release_q;
+  reg access_staged;
   wire access_idle;
   wire access_start;
   wire access_done;
   wire [31:0] access_rdata;
 
   assign access_idle = ~access_req_q & ~access_release_q;
-  assign access_start = wait_q & ~issued_q & access_idle & core_up;
   assign access_done = wait_q & issued_q & access_req_q & access_acked;
 
   always @(posedge hclk) begin
@@ -321,44 +340,95 @@ module rrp_regs #(
   assign data_count = (data_addr[13:10] == 4'b1000);
   assign write_value = (data_addr[1:0] == 2'd2) ? {2'd0, ahb_hwdata[19:0]} : ahb_hwdata[21:0];
 
+  // staged access
+  // The access is copied here at a data-phase edge, ahb_hwdata included, and
+  // reaches the channel only after hresetn_seen has shown hresetn high at the
+  // edge after the last one that the copy depends on. A read or fill depends
+  // on the address phase, so it may go two edges after the copy, and a write
+  // three, because it also takes the data of the copy's own edge. A copy made
+  // as hresetn falls is then cleared by hresetn_seen before it can go.
+  reg [1:0] staged_age;
+  reg [1:0] staged_kind;
+  reg [1:0] staged_slice;
+  reg [7:0] staged_flow;
+  reg [1:0] staged_field;
+  reg [41:0] staged_value;
+  wire stage_capture;
+  wire staged_settled;
+
+  assign stage_capture = wait_q & ~issued_q & ~access_staged;
+  assign staged_settled = (staged_kind == KIND_WRITE) ? staged_age[1] : (staged_age != 2'd0);
+  assign access_start = access_staged & staged_settled & hresetn_seen & access_idle & core_up;
+
+  always @(posedge hclk) begin
+    if (!hresetn_seen) begin
+      access_staged <= 1'b0;
+      staged_age <= 2'd0;
+      staged_kind <= KIND_READ;
+      staged_slice <= 2'd0;
+      staged_flow <= 8'd0;
+      staged_field <= 2'd0;
+      staged_value <= 42'd0;
+    end
+    else if (!core_up | access_start) begin
+      access_staged <= 1'b0;
+    end
+    else if (stage_capture) begin
+      access_staged <= 1'b1;
+      staged_age <= 2'd0;
+      staged_field <= data_addr[1:0];
+      if (data_bucket) begin
+        staged_kind <= data_write ? KIND_WRITE : KIND_READ;
+        staged_slice <= data_addr[11:10];
+        staged_flow <= data_addr[9:2];
+        staged_value <= {20'd0, write_value};
+      end
+      else if (data_count) begin
+        staged_kind <= KIND_COUNT;
+        staged_slice <= data_addr[9:8];
+        staged_flow <= data_addr[7:0];
+        staged_value <= 42'd0;
+      end
+      else begin
+        staged_kind <= KIND_FILL;
+        staged_slice <= 2'd0;
+        staged_flow <= 8'd0;
+        staged_value <= {fill_rate, fill_burst};
+      end
+    end
+    else if (!staged_age[1]) begin
+      staged_age <= staged_age + 2'd1;
+    end
+  end
+
   // held while the request is up; no reset, since only a started request reads them
   always @(posedge hclk) begin
     if (access_start) begin
-      if (data_bucket) begin
-        access_kind <= data_write ? KIND_WRITE : KIND_READ;
-        access_slice <= data_addr[11:10];
-        access_flow <= data_addr[9:2];
-        access_value <= {20'd0, write_value};
-      end
-      else if (data_count) begin
-        access_kind <= KIND_COUNT;
-        access_slice <= data_addr[9:8];
-        access_flow <= data_addr[7:0];
-        access_value <= {20'd0, write_value};
-      end
-      else begin
-        access_kind <= KIND_FILL;
-        access_slice <= 2'd0;
-        access_flow <= 8'd0;
-        access_value <= {fill_rate, fill_burst};
-      end
-      access_field <= data_addr[1:0];
+      access_kind <= staged_kind;
+      access_slice <= staged_slice;
+      access_flow <= staged_flow;
+      access_field <= staged_field;
+      access_value <= staged_value;
     end
   end
 
   // settings channels
   // Every write to a shadowed register, and every return of the core to
-  // service, sends the whole set, starting on the edge of the write. Two
-  // channels take turns so that a new set can leave as soon as the last one
-  // is acknowledged, without waiting for its request and acknowledge to
-  // return low. A channel never starts while the other still waits for its
-  // acknowledge, so the core takes the sets in order. hresetn clears a
-  // pending send, so that the core keeps its settings rather than take the
-  // reset values.
+  // service, stages the whole set at the next edge, and the set leaves once
+  // hresetn_seen shows hresetn high at the edge after the write. Two channels
+  // take turns so that a new set can leave as soon as the last one is
+  // acknowledged, without waiting for its request and acknowledge to return
+  // low. A channel never starts while the other still waits for its
+  // acknowledge, so the core takes the sets in order. hresetn_seen clears a
+  // staged set, so that the core keeps its settings rather than take the
+  // reset values or a set that the master wrote as hresetn fell.
   reg [1:0] shadow_req_q;
   reg [1:0] shadow_release_q;
-  reg shadow_pending;
+  reg settings_changed;
+  reg settings_staged;
+  reg settings_settled;
   reg core_up_seen;
+  reg [76:0] staged_settings;
   reg [76:0] shadow_data_a;
   reg [76:0] shadow_data_b;
   wire shadow_write;
@@ -367,25 +437,42 @@ module rrp_regs #(
   wire [1:0] shadow_free;
   wire [1:0] shadow_waiting;
   wire [1:0] shadow_start;
-  wire [76:0] settings_next;
 
   assign shadow_write = write_ctrl | write_refill_period | write_port_map | write_host_credits;
   assign core_returned = core_up & ~core_up_seen;
-  assign shadow_want = hresetn & core_up & (shadow_pending | shadow_write | core_returned);
+  assign shadow_want = settings_staged & settings_settled & hresetn_seen & core_up;
   assign shadow_free = ~shadow_req_q & ~(shadow_release_q & shadow_acked);
   assign shadow_waiting = shadow_req_q & ~shadow_acked;
   assign shadow_start[0] = shadow_want & shadow_free[0] & ~shadow_waiting[1];
   assign shadow_start[1] = shadow_want & shadow_free[1] & ~shadow_waiting[0] & ~shadow_start[0];
-  assign settings_next = {ctrl_enable_next, refill_period_next, port_map_next, host_credits_next};
 
   always @(posedge hclk) begin
     if (!hresetn) begin
-      shadow_pending <= 1'b0;
+      settings_changed <= 1'b0;
       core_up_seen <= 1'b1;
     end
     else begin
-      shadow_pending <= (shadow_pending | shadow_write | core_returned) & ~(shadow_start[0] | shadow_start[1]);
+      settings_changed <= shadow_write | core_returned;
       core_up_seen <= core_up;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn_seen) begin
+      settings_staged <= 1'b0;
+      settings_settled <= 1'b0;
+      staged_settings <= 77'd0;
+    end
+    else if (settings_changed) begin
+      settings_staged <= 1'b1;
+      settings_settled <= 1'b0;
+      staged_settings <= {ctrl_enable, refill_period, port_map, host_credits};
+    end
+    else begin
+      if (shadow_start[0] | shadow_start[1]) begin
+        settings_staged <= 1'b0;
+      end
+      settings_settled <= 1'b1;
     end
   end
 
@@ -414,13 +501,13 @@ module rrp_regs #(
 
   always @(posedge hclk) begin
     if (shadow_start[0]) begin
-      shadow_data_a <= settings_next;
+      shadow_data_a <= staged_settings;
     end
   end
 
   always @(posedge hclk) begin
     if (shadow_start[1]) begin
-      shadow_data_b <= settings_next;
+      shadow_data_b <= staged_settings;
     end
   end
 

@@ -1256,13 +1256,11 @@ module tb;
     ahb_expect(ADDR_CREDITS, 32'h1010_1010);
     wait_cycles(300);
 
-    // A bucket write cut off by hresetn still finishes in the core
+    // A bucket write cut off by hresetn once it has gone to the core still finishes there
     fork
       ahb_access(1'b1, bucket_addr(slice_x, flow_x, FIELD_BURST), 32'h3F_FFF0, 3'd2);
       begin
-        @(posedge hclk);
-        @(posedge hclk);
-        @(posedge hclk);
+        repeat (5) @(posedge hclk);
         #0.1;
         hresetn = 1'b0;
       end
@@ -1277,6 +1275,36 @@ module tb;
     ahb_expect(ADDR_FILL_RATE, 32'h5_A5A5);
     wait_cycles(320);
     ahb_expect(bucket_addr(slice_x, flow_x, FIELD_BURST), 32'h3F_FFF0);
+
+    // A bucket write right behind another, cut off by hresetn at each of the first edges of its data phase,
+    // lands with the master's data or not at all, while the master in reset drives another value on the
+    // bus. BURST is used because refills move TOKENS.
+    for (int cut = 1; cut <= 4; cut++) begin
+      ahb_write(bucket_addr(2, 8'h09, FIELD_TOKENS), 32'd1111);
+      ahb_write(bucket_addr(2, 8'h09, FIELD_BURST), 32'd2222);
+      ahb_write(bucket_addr(2, 8'h09, FIELD_RATE), 32'd3333);
+      fork
+        ahb_access(1'b1, bucket_addr(2, 8'h09, FIELD_BURST), 32'h3_F000, 3'd2);
+        begin
+          repeat (cut + 1) @(posedge hclk);
+          #0.1;
+          hresetn = 1'b0;
+          #0.1;
+          ahb_hwdata = 32'd340602;
+        end
+      join
+      @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+      repeat (40) @(posedge hclk);
+      ahb_read(bucket_addr(2, 8'h09, FIELD_BURST), value);
+      $display("write cut by hresetn at edge %0d of its data phase: BURST reads %0d", cut, value);
+      if (value !== 32'd2222 && value !== 32'h3_F000) begin
+        bench_fail($sformatf("BURST of slice 2 flow 09 reads %0d after a write cut by hresetn at edge %0d of its data phase, expected 2222 or %0d",
+                             value, cut, 32'h3_F000));
+      end
+      wait_cycles(300);
+    end
 
     // One write sends the whole set, now the reset values
     ahb_write(ADDR_CTRL, 32'd1);
