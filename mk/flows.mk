@@ -3,7 +3,7 @@
 # The kit cells that the RTL instantiates come from the models of the four-state check.
 flows_work = $(BUILD)/w_flows
 flows_run = mkdir -p $(2) && $(call simulate_bench,flows_tb,tests/flows_tb.sv $(1) $(MODELS) $(xstate_cells)) \
-	> $(2)/flows.log 2>&1; status=$$?; grep -E '^(FAIL|FLOWS|flow )' $(2)/flows.log | tail -20
+	> $(2)/flows.log 2>&1; status=$$?; grep -E '^(FAIL|FLOWS|flow |AHB wait)' $(2)/flows.log | tail -20
 
 .PHONY: flows-256 flows-256-bad
 

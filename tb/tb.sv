@@ -208,7 +208,49 @@ module tb;
     return bench_errors + u_model.errors;
   endfunction
 
+  // Wait states of the AHB transfers, by kind, as seen at the ports
+  string wait_kind;
+  int wait_count;
+  logic wait_open;
+  int wait_low [string];
+  int wait_high [string];
+
+  function automatic string access_kind(input logic [15:0] addr, input logic write);
+    if (addr == ADDR_FILL && write) return "FILL";
+    if (addr[15:12] == 4'h8 && !write) return "COUNT";
+    if (addr[15:14] == 2'b01 && addr[11:4] < FLOWS && !(write && addr[3:2] == 2'd3)) return write ? "bucket write" : "bucket read";
+    return "";
+  endfunction
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      wait_open = 1'b0;
+    end
+    else begin
+      if (wait_open) begin
+        if (ahb_hreadyout === 1'b1) begin
+          wait_open = 1'b0;
+          if (ahb_hresp !== 1'b1) begin
+            if (!wait_low.exists(wait_kind) || wait_count < wait_low[wait_kind]) wait_low[wait_kind] = wait_count;
+            if (!wait_high.exists(wait_kind) || wait_count > wait_high[wait_kind]) wait_high[wait_kind] = wait_count;
+          end
+        end
+        else begin
+          wait_count++;
+        end
+      end
+      if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1 && ahb_hsize == 3'd2) begin
+        wait_kind = access_kind(ahb_haddr, ahb_hwrite);
+        wait_count = 0;
+        wait_open = (wait_kind != "");
+      end
+    end
+  end
+
   task automatic end_run();
+    foreach (wait_low[kind]) begin
+      $display("AHB wait states, %s: %0d to %0d", kind, wait_low[kind], wait_high[kind]);
+    end
     $display("run %s: %0d cycles of clk, %0d completions taken, %0d released", test_name, cycle,
              u_model.accepted[0] + u_model.accepted[1] + u_model.accepted[2] + u_model.accepted[3],
              u_model.released[0] + u_model.released[1] + u_model.released[2] + u_model.released[3]);

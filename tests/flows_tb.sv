@@ -143,6 +143,22 @@ module flows_tb;
     #0.1;
   endtask
 
+  // wait states by kind of core-side access
+  int wait_low [string];
+  int wait_high [string];
+
+  task automatic note_waits(input logic write, input logic [15:0] addr);
+    string kind;
+    kind = (addr == ADDR_FILL && write) ? "FILL"
+         : (addr[15:12] == 4'h8 && !write) ? "COUNT"
+         : (addr[15:14] == 2'b01 && !(write && addr[3:2] == 2'd3)) ? (write ? "bucket write" : "bucket read")
+         : "";
+    if (kind != "" && !read_error) begin
+      if (!wait_low.exists(kind) || wait_states < wait_low[kind]) wait_low[kind] = wait_states;
+      if (!wait_high.exists(kind) || wait_states > wait_high[kind]) wait_high[kind] = wait_states;
+    end
+  endtask
+
   task automatic ahb_access(input logic write, input logic [15:0] addr, input logic [31:0] value);
     @(posedge hclk);
     #0.1;
@@ -156,6 +172,7 @@ module flows_tb;
     ahb_htrans = 2'b00;
     ahb_hwdata = value;
     ahb_data_phase();
+    note_waits(write, addr);
     if (read_error) begin
       failures++;
       $display("FAIL: AHB %s of %04h got ERROR", write ? "write" : "read", addr);
@@ -323,6 +340,9 @@ module flows_tb;
     ahb_read(count_addr(0, UPPER_FLOW), value);
     expect_value("COUNT of slice 0 flow 95", value, 1);
 
+    foreach (wait_low[kind]) begin
+      $display("AHB wait states, %s: %0d to %0d", kind, wait_low[kind], wait_high[kind]);
+    end
     if (failures == 0 && checks > 0) begin
       $display("FLOWS PASS: %0d checks at FLOWS = %0d", checks, FLOWS);
       $finish;
