@@ -233,7 +233,8 @@ strongly and load each output no more, or time the difference itself.
 ``rst_n`` and ``mbist_start`` are asynchronous and go straight into the
 block's synchronizers, with their wires inside the block bounded to one core
 period. ``hresetn`` must deassert synchronously to hclk, within the AHB
-input budget, since it reaches the AHB slave directly. ``scan_en`` and
+input budget, since it reaches the AHB slave directly. It may be asserted at
+any time, and must then stay low for at least one hclk cycle. ``scan_en`` and
 ``test_mode`` are static in each mode.
 
 ``host<p>_credit`` is registered at the pin, so a host port needs a credit
@@ -245,19 +246,32 @@ the block releases about 600 to 650 completions per 1,000 cycles a slice
 (619 on average in the bench's contend run), and one per cycle a slice when
 each slice's flows map to a host port of their own.
 
-The AHB slave answers with these wait states, counted in hclk cycles.
+The AHB slave answers with these wait states, counted in hclk cycles at the
+nominal clocks. How they come about is derived in the Cloverleaf-RRP plan
+(section Registers).
 
-=====================================  ===========
-access                                 wait states
-=====================================  ===========
-local register (ID to FILL_RATE)       0
-COUNT                                  7 to 8
-TOKENS, BURST, RATE, ALLOW             7 to 23
-ERROR response                         1 (the two-cycle response)
-=====================================  ===========
+==============================================  ==============  ==============
+access                                          FLOWS = 128     FLOWS = 256
+==============================================  ==============  ==============
+local register (ID to FILL_RATE)                0               0
+unmapped address, read of FILL, write to ID,    0               0
+STATUS, ALLOW or COUNT
+bucket or counter register of a flow that       0               --
+does not exist
+COUNT                                           7 to 8          7 to 8
+COUNT right behind another core-side access     7 to 9          7 to 9
+TOKENS, BURST, RATE, ALLOW read                 7 to 20         7 to 31
+TOKENS, BURST, RATE write                       8 to 21         8 to 32
+FILL                                            17 to 30        28 to 51
+ERROR response                                  1               1
+==============================================  ==============  ==============
 
-A write to a shadowed register completes at once, and the core uses the new
-settings at most 9 clk cycles later.
+A bucket read or FILL right behind another core-side access can take one
+wait state more, and a COUNT read one clk cycle more for each carry of the
+release counters that takes the counter macro's read port first. A write to a
+shadowed register completes at once, and the core uses the new settings 11 to
+12 clk cycles later, or up to 17 when the set has to wait for the acknowledge
+of the set before it.
 
 Resets and sequencing
 ---------------------

@@ -42,12 +42,13 @@ clk        core clock, 1.2 GHz (833 ps); 100 MHz in scan shift
 hclk       AHB clock, 400 MHz, asynchronous to clk; 100 MHz in scan shift
 rst_n      core reset, active low, asserted asynchronously, released through a
            two-stage synchronizer on clk
-hresetn    AHB reset, active low, deasserted synchronously to hclk; it reaches
-           the AHB slave directly
+hresetn    AHB reset, active low, asserted at any time, deasserted synchronously
+           to hclk; it reaches the AHB slave directly
 =========  =====================================================================
 
-rst_n must stay low for at least four clk cycles with the clock running, and
-``mbist_start`` must stay high for at least three clk cycles.
+rst_n must stay low for at least four clk cycles with the clock running,
+hresetn for at least one hclk cycle, and ``mbist_start`` must stay high for at
+least three clk cycles.
 
 Top ports
 ---------
@@ -289,10 +290,13 @@ before the reset reached the core), and core-side accesses during the reset
 get ERROR. The write bus keeps running.
 
 hresetn alone (rst_n high): the AHB registers return to their reset values, but
-the core keeps pacing with the settings it holds. An access that was pending in
-the core finishes there, and the first core-side access after hresetn ends is
-held until it has. Shadowed registers read their reset values until written
-again, and a write sends the whole set of shadowed settings to the core.
+the core keeps pacing with the settings it holds. A core-side access that
+hresetn cuts short is done in the core with the data that the master drove, or
+not at all. One that has reached the core finishes there, and the first
+core-side access after hresetn ends is held until it has. A set of shadowed
+settings written as hresetn is asserted either reaches the core whole or not
+at all. Shadowed registers read their reset values until written again, and a
+write sends the whole set of shadowed settings to the core.
 
 Memory BIST
 -----------

@@ -385,25 +385,76 @@ side. A write completes on the AHB side at once and sends the whole set to the
 core over two four-phase request and acknowledge channels that take turns,
 so that a new set can leave as soon as the previous one is acknowledged,
 without waiting for its request and acknowledge to return low.
-The core has the new values at most 9 clk cycles after the write, well within
-the 20 cycles that the interface allows. Per-flow accesses (bucket fields,
+The core has the new values 11 to 12 clk cycles after the write, or up to 17
+when the set has to wait for the acknowledge of the set before it, within the
+20 cycles that the interface allows. Per-flow accesses (bucket fields,
 FILL and counters) use a channel of their own, and the slave holds
 ``ahb_hreadyout`` low until the core answers.
 
+The request and data of both channels survive ``hresetn``, which may fall at
+any phase of hclk, so they must never sample the pin or a bus that the master
+no longer drives. We therefore stage what a channel sends, in registers that a
+two-stage synchronizer of ``hresetn`` clears. A core-side access is copied at
+the first edge of its data phase, ``ahb_hwdata`` included, and a write to a
+shadowed register copies the whole set at the next edge. A copy leaves only
+once the synchronizer has shown ``hresetn`` high at the edge after the last
+one that the copy depends on: the address phase for a read, COUNT or FILL,
+the copy's own edge for a bucket write, and the write's edge for a set of
+settings. A copy made as ``hresetn`` falls is cleared before it can leave.
+This relies on ``hresetn`` staying low for at least one hclk cycle. The slave
+itself still takes the pin at once, so the first transfer after ``hresetn``
+lands.
+
+The wait states of a core-side access add up from four parts. The request
+rises 3 hclk edges after the address phase (4 for a bucket write). It crosses
+into the core in 2 to 3 clk edges, and the core's channel passes it on at the
+next. A counter read is answered 4 clk cycles later, and so is a bucket access
+when the slice's bucket pipeline is free. The acknowledge crosses back in 2 to
+3 hclk edges, and ``ahb_hreadyout`` rises at the next. With the request up at
+hclk edge L, the answer comes 6 clk cycles and a phase of less than one clk
+cycle after L. At the nominal clocks (hclk 2,500 ps, clk 833 ps) 6 clk cycles
+are 2 ps short of two hclk cycles, so the answer is seen at edge L+3 and
+``ahb_hreadyout`` rises at L+5: a COUNT read takes 3 + 5 = 8 wait states, and
+7 at the one phase where the answer still meets edge L+2. Two cases add to
+this:
+
+* A bucket access that arrives as a refill sweep starts waits for the sweep
+  of FLOWS/4 words of each bank and the four-stage read-modify-write pipeline
+  behind it, FLOWS/4 + 5 clk cycles more (37 at FLOWS = 128, 69 at 256). FILL
+  writes every word of every bank and answers FLOWS/4 - 2 clk cycles later
+  than a single access.
+* Right behind another core-side access the request also waits until that
+  handshake has returned to zero, 4 or 5 hclk edges after the previous data
+  phase ended. This can add one wait state to a read, COUNT or FILL, and none
+  to a bucket write.
+
+A counter read also waits one clk cycle for each carry of the counters' low
+bits that takes the counter macro's read port before it. The figures below
+leave such carries out.
+
 The wait states of a word access, in hclk cycles, are these.
 
-=====================================  ===========
-access                                 wait states
-=====================================  ===========
-local register (ID to FILL_RATE)       0
-COUNT                                  7 to 8
-TOKENS, BURST, RATE, ALLOW             7 to 23
-ERROR response                         1 (the two-cycle response)
-=====================================  ===========
+==============================================  ==============  ==============
+access                                          FLOWS = 128     FLOWS = 256
+==============================================  ==============  ==============
+local register (ID to FILL_RATE)                0               0
+unmapped address, read of FILL, write to ID,    0               0
+STATUS, ALLOW or COUNT
+bucket or counter register of a flow that       0               --
+does not exist
+COUNT                                           7 to 8          7 to 8
+COUNT right behind another core-side access     7 to 9          7 to 9
+TOKENS, BURST, RATE, ALLOW read                 7 to 20         7 to 31
+TOKENS, BURST, RATE write                       8 to 21         8 to 32
+FILL                                            17 to 30        28 to 51
+ERROR response                                  1               1
+==============================================  ==============  ==============
 
-A bucket access waits up to 23 cycles because it must find the pipeline
-between two sweeps. A counter read is answered by the core three clk cycles
-after its request at the earliest.
+A bucket read or FILL right behind another core-side access can take one
+wait state more than its row gives. The bench's runs saw COUNT 7 to 9 (with
+carries), bucket reads 8 to 19, bucket writes 9 to 19 and FILL 18 to 27 at
+FLOWS = 128, and the FLOWS = 256 bench saw bucket reads 8 to 31 and FILL 28
+to 42.
 
 Time base
 ~~~~~~~~~
@@ -632,7 +683,9 @@ slave directly as a synchronous reset and is timed at the port like the
 other AHB inputs. A synchronizer
 would keep the slave in reset for two cycles after the master may start its
 first transfer, and that transfer would be lost. Only the reset state that the
-core needs crosses through ``rrp_sync``.
+core needs crosses through ``rrp_sync``. The channels to the core take
+``hresetn`` from an ``rrp_sync`` of their own on hclk, since it may be asserted
+at any phase of the clock (section Registers).
 
 No port accepts a transfer while the logic behind it is in reset.
 ``mc_ready`` and ``host<p>_valid`` are low from the edge where the core sees its
@@ -661,7 +714,9 @@ write bus keeps transferring.
 
 *hresetn alone.* The AHB registers return to their reset values and the core
 keeps pacing with the settings it holds. The request and its held data are
-never cleared in the middle of a transfer. A request already in the core is
+never cleared in the middle of a transfer. An access or a set of settings that
+has not yet left the AHB side is dropped, and one that has left reaches the
+core with the data that the master drove. A request already in the core is
 kept until the core acknowledges it and the handshake ends, and the first new
 core-side access is held (``ahb_hreadyout`` low) until then. Otherwise the
 answer to the aborted access would complete the next one. Shadowed registers
@@ -1043,3 +1098,21 @@ Changes after freeze:
   bank select is a one-hot register in place of a binary one. The slice then
   has 75,890 cells after synthesis and is 138.672 um wide (one die step
   more), and its router left 206 violations (``runs/slice_read_chain.rst``).
+* Commit e8a7aca, for a failing test (``make flows-256``, the top at
+  FLOWS = 256): the four slice instances of ``rrp_top`` take the top's FLOWS.
+  They had kept their own default of 128, so at FLOWS = 256 the bucket
+  registers of flows 0x80 to 0xFF read zero and ignored writes and the fill,
+  and completions of those flows were taken and never left. Both levels are
+  now synthesized at the FLOWS of ``rtl/rrp_top.v``, and make stops when
+  ``rtl/rrp_slice.v`` has another default. At FLOWS = 128 the netlists do not
+  change.
+* Commit 71a8313, for two failing tests (bench run ``rst_ahb`` and the
+  four-state run ``make settings-cut``): ``rrp_regs`` stages every core-side
+  access and every set of shadowed settings, and sends it to the core only
+  once a synchronized copy of ``hresetn`` shows that the master still drove
+  what was staged. A bucket write cut by ``hresetn`` right behind another
+  core-side access had stored the bus value of the reset edge, and the
+  settings channel sampled the ``hresetn`` pin, so that a set that no write
+  held could reach the core. The top's own logic went from 53,067 to 53,162
+  cells in synthesis, and core-side accesses take two or three hclk cycles
+  more (section Registers).
