@@ -1005,6 +1005,8 @@ module tb;
   localparam int FULL_TURNS = 24;
   localparam int AGED_TURNS = 7;
   localparam int AGED_HOLD = 1700;
+  localparam int HOT_DRAINS = 8;
+  localparam logic [31:0] HOT_SEED = 32'd14;
 
   task automatic run_nearfull();
     logic ready_dropped;
@@ -1092,7 +1094,54 @@ module tb;
     wait_cycles(AGED_HOLD);
     ahb_write(ADDR_CTRL, 32'd1);
     drain(600);
+
+    // Drains of slice 1 alone with every logical device on host port 0, each
+    // of 240 to 254 completions queued over about 300 cycles while pacing is
+    // off, most of them on a few hot flows. A group's oldest flow that loses
+    // the second search stage must still go ahead of younger heads.
+    ahb_write(ADDR_PORT_MAP, 32'd0);
+    ahb_write(ADDR_PERIOD, 32'd1024);
+    credits_all(1, 0, 1'b0);
+    mix = HOT_SEED;
+    for (int round = 0; round < HOT_DRAINS; round++) begin
+      hot_drain();
+    end
+    ahb_write(ADDR_PERIOD, 32'd128);
+    ahb_write(ADDR_PORT_MAP, MAP_DEFAULT);
     check_order = 1'b0;
+  endtask
+
+  task automatic hot_drain();
+    int count;
+    int hot_share;
+    int hot_count;
+    logic [7:0] hot [$];
+    ahb_write(ADDR_CTRL, 32'd0);
+    wait_cycles(40);
+    count = 240 + mix_next() % 15;
+    hot_share = 30 + mix_next() % 61;
+    case (mix_next() % 4)
+      0: hot_count = 1;
+      1: hot_count = 2;
+      2: hot_count = 8;
+      default: hot_count = 2 * DEVICES;
+    endcase
+    for (int i = 0; i < hot_count; i++) begin
+      hot.push_back(8'(mix_next() % FLOWS));
+    end
+    traffic(1, TRAFFIC_SCRIPT, 100);
+    for (int i = 0; i < count; i++) begin
+      if (mix_next() % 100 < hot_share) begin
+        script[1].push_back(hot[mix_next() % hot_count]);
+      end
+      else begin
+        script[1].push_back(8'(mix_next() % FLOWS));
+      end
+      wait_cycles(1 + (mix_next() % 100 < 20));
+    end
+    wait_cycles(40);
+    ahb_write(ADDR_CTRL, 32'd1);
+    drain(600);
   endtask
 
   // One rst_n pulse in mid-traffic
