@@ -13,6 +13,9 @@ SIMULATE = poppy sim
 simulate_bench = $(SIMULATE) -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) $(2)
 simulate_netlist = $(SIMULATE) -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
 
+# A bench with its FLOWS parameter set and a fixed seed: TOP, FLOWS and FILES.
+simulate_sized = $(SIMULATE) -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed 1 --top $(1) -G FLOWS=$(2) $(3)
+
 # RTL lint, with the macros and the clock gate cell as black boxes
 LINT = gatesyn lint --rules chip --portable --empty-blackboxes --ours tools/lint_cells.v
 
