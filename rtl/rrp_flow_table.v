@@ -60,17 +60,22 @@ module rrp_flow_table #(
 
   // ages advance once every 8 cycles
   reg [2:0] step_count;
+  reg step_now;
 
+  // The step is registered, since it fans out to every age adder and the
+  // compare of the count would stand at the head of the search's longest paths.
   always @(posedge clk) begin
     if (reset) begin
       step_count <= 3'd0;
+      step_now <= 1'b0;
     end
     else begin
       step_count <= step_count + 3'd1;
+      step_now <= step_count == 3'd6;
     end
   end
 
-  assign age_step = step_count == 3'd7;
+  assign age_step = step_now;
 
   // lookups by the registered release and the input register
   wire enq_flow_valid;

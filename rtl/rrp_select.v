@@ -1,10 +1,10 @@
 // Release search: picks at most one flow per cycle, oldest head first.
 // Stage 1 picks the oldest eligible flow of each group of 16, stage 2 the oldest
-// group pick, and stage 3 chooses between that tree candidate, the hold register
+// group pick, and stage 3 chooses among that tree candidate, two hold registers
 // and the flow released in the previous cycle with its new head. Stage 1 masks
-// the flows that the later stages hold and avoids its own previous pick unless
-// the group has nothing else, and stage 2 drops a pick that stage 3 already holds,
-// so a tree candidate is never a flow released in the cycles the tree did not see.
+// the flows that stage 3 holds, and a group offers its previous pick again
+// unless that pick won stage 2, so its oldest flow is never hidden. A candidate
+// that stage 3 drops always has two older ones parked while it comes back.
 module rrp_select #(
   parameter FLOWS = 256
 ) (
@@ -57,6 +57,12 @@ module rrp_select #(
   reg [7:0] hold_age;
   reg hold_has_next;
   reg [7:0] hold_next_age;
+  reg spare_valid;
+  reg [7:0] spare_flow;
+  reg [7:0] spare_entry;
+  reg [7:0] spare_age;
+  reg spare_has_next;
+  reg [7:0] spare_next_age;
 
   reg [FLOWS-1:0] mask;
   reg [16*GROUPS-1:0] group_pick;
@@ -80,7 +86,10 @@ module rrp_select #(
   endgenerate
 
   // stage 1: oldest eligible flow of each group
+  wire [15:0] stage2_pick;
+
   genvar g;
+  genvar j;
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : g_group
       wire [15:0] open_flows;
@@ -89,9 +98,11 @@ module rrp_select #(
       wire any;
       wire [7:0] pick_age;
       reg [7:0] pick_entry;
-      wire [15:0] fallback;
+      wire [15:0] others_older;
       wire [7:0] previous_age;
-      wire [7:0] fallback_age;
+      wire [7:0] previous_stepped;
+      wire previous_open;
+      wire keep_previous;
       integer i;
 
       assign open_flows = releasable[16*g+15:16*g] & {16{group_ok[g]}} & ~mask[16*g+15:16*g];
@@ -113,29 +124,37 @@ module rrp_select #(
         end
       end
 
-      // The fallback mask differs from the one above only by the group's own
-      // previous pick, so the fallback pick is that flow or none. Its head has
-      // not moved since, so its entry and age come from the group's registers,
-      // the age stepped as the flow table stepped it.
-      assign fallback = open_flows & group_pick[16*g+15:16*g] & {16{~any}};
+      // The pick above leaves out the group's previous pick, which is right
+      // only when that pick won stage 2 in this cycle. Otherwise the group
+      // offers it again while it is open and at least as old as every other
+      // open flow of the group, so that its oldest flow is never hidden behind
+      // a younger one. Its head has not moved since, so its entry and age come
+      // from the group's registers, the age stepped as the flow table stepped it.
       assign previous_age = group_age[8*g+7:8*g];
-      assign fallback_age = previous_age + {7'd0, group_stepped & (previous_age != 8'hff)};
+      assign previous_stepped = previous_age + {7'd0, group_stepped & (previous_age != 8'hff)};
+      assign previous_open = |(open_flows & group_pick[16*g+15:16*g]);
+
+      for (j = 0; j < 16; j = j + 1) begin : g_other
+        assign others_older[j] = eligible[j] & (head_age[128*g+8*j+7 -: 8] > previous_stepped);
+      end
+
+      assign keep_previous = previous_open & ~(|others_older) & ~stage2_pick[g];
 
       always @(posedge clk) begin
         if (reset) begin
           group_valid[g] <= 1'b0;
           group_pick[16*g+15:16*g] <= 16'd0;
         end
-        else begin
-          group_valid[g] <= any | (|fallback);
-          group_pick[16*g+15:16*g] <= pick | fallback;
+        else if (~keep_previous) begin
+          group_valid[g] <= any;
+          group_pick[16*g+15:16*g] <= pick;
         end
-        if (any) begin
+        if (keep_previous) begin
+          group_age[8*g+7:8*g] <= previous_stepped;
+        end
+        else begin
           group_age[8*g+7:8*g] <= pick_age;
           group_entry[8*g+7:8*g] <= pick_entry;
-        end
-        else begin
-          group_age[8*g+7:8*g] <= fallback_age;
         end
       end
     end
@@ -148,7 +167,6 @@ module rrp_select #(
   // stage 2: oldest group pick, by the ages that stage 1 saw
   wire [15:0] stage2_valid;
   wire [127:0] stage2_age;
-  wire [15:0] stage2_pick;
   wire stage2_any;
   wire [8*GROUPS-1:0] group_stepped_age;
   reg [7:0] stage2_flow;
@@ -157,25 +175,13 @@ module rrp_select #(
   integer n;
   integer m;
 
-  // A group that offers its previous pick again may offer the flow that won
-  // stage 2 a cycle ago. The mask register holds exactly the flows of stage 3
-  // in this cycle (tree candidate, hold register, last release), so a pick that
-  // it covers is dropped, to keep a flow from reaching stage 3 twice.
-  wire [GROUPS-1:0] group_live;
-
-  generate
-    for (g = 0; g < GROUPS; g = g + 1) begin : g_live
-      assign group_live[g] = group_valid[g] & ~(|(group_pick[16*g+15:16*g] & mask[16*g+15:16*g]));
-    end
-  endgenerate
-
   generate
     if (GROUPS < 16) begin : g_pad
-      assign stage2_valid = {{(16-GROUPS){1'b0}}, group_live};
+      assign stage2_valid = {{(16-GROUPS){1'b0}}, group_valid};
       assign stage2_age = {{(128-8*GROUPS){1'b0}}, group_age};
     end
     else begin : g_full
-      assign stage2_valid = group_live;
+      assign stage2_valid = group_valid;
       assign stage2_age = group_age;
     end
   endgenerate
@@ -237,46 +243,68 @@ module rrp_select #(
   // stage 3 eligibility, now
   wire tree_eligible;
   wire hold_eligible;
+  wire spare_eligible;
   wire bypass_eligible;
 
   assign tree_eligible = tree_valid & releasable[tree_flow] & group_ok_all[tree_flow[7:4]];
   assign hold_eligible = hold_valid & releasable[hold_flow] & group_ok_all[hold_flow[7:4]];
+  assign spare_eligible = spare_valid & releasable[spare_flow] & group_ok_all[spare_flow[7:4]];
   assign bypass_eligible = rel_valid & rel_has_next & bypass_allow_ok & group_ok_all[rel_flow[7:4]];
 
   // stage 3 order: older first, then the lower flow
   wire [15:0] tree_key;
   wire [15:0] hold_key;
+  wire [15:0] spare_key;
   wire [15:0] bypass_key;
-  wire tree_over_hold;
-  wire tree_over_bypass;
-  wire hold_over_tree;
-  wire hold_over_bypass;
-  wire bypass_over_tree;
-  wire bypass_over_hold;
-  wire first_tree;
-  wire first_hold;
-  wire first_bypass;
-  wire second_tree;
-  wire second_hold;
-  wire second_bypass;
+  wire [2:0] tree_beats;
+  wire [2:0] hold_beats;
+  wire [2:0] spare_beats;
+  wire [2:0] bypass_beats;
 
   assign tree_key = {tree_age, ~tree_flow};
   assign hold_key = {hold_age, ~hold_flow};
+  assign spare_key = {spare_age, ~spare_flow};
   assign bypass_key = {rel_next_age, ~rel_flow};
 
-  assign tree_over_hold = tree_eligible & (~hold_eligible | (tree_key > hold_key));
-  assign tree_over_bypass = tree_eligible & (~bypass_eligible | (tree_key > bypass_key));
-  assign hold_over_tree = hold_eligible & (~tree_eligible | (hold_key > tree_key));
-  assign hold_over_bypass = hold_eligible & (~bypass_eligible | (hold_key > bypass_key));
-  assign bypass_over_tree = bypass_eligible & (~tree_eligible | (bypass_key > tree_key));
-  assign bypass_over_hold = bypass_eligible & (~hold_eligible | (bypass_key > hold_key));
+  assign tree_beats[0] = tree_eligible & (~hold_eligible | (tree_key > hold_key));
+  assign tree_beats[1] = tree_eligible & (~spare_eligible | (tree_key > spare_key));
+  assign tree_beats[2] = tree_eligible & (~bypass_eligible | (tree_key > bypass_key));
+  assign hold_beats[0] = hold_eligible & (~tree_eligible | (hold_key > tree_key));
+  assign hold_beats[1] = hold_eligible & (~spare_eligible | (hold_key > spare_key));
+  assign hold_beats[2] = hold_eligible & (~bypass_eligible | (hold_key > bypass_key));
+  assign spare_beats[0] = spare_eligible & (~tree_eligible | (spare_key > tree_key));
+  assign spare_beats[1] = spare_eligible & (~hold_eligible | (spare_key > hold_key));
+  assign spare_beats[2] = spare_eligible & (~bypass_eligible | (spare_key > bypass_key));
+  assign bypass_beats[0] = bypass_eligible & (~tree_eligible | (bypass_key > tree_key));
+  assign bypass_beats[1] = bypass_eligible & (~hold_eligible | (bypass_key > hold_key));
+  assign bypass_beats[2] = bypass_eligible & (~spare_eligible | (bypass_key > spare_key));
 
-  assign first_tree = tree_over_hold & tree_over_bypass;
-  assign first_hold = hold_over_tree & hold_over_bypass;
-  assign first_bypass = bypass_over_tree & bypass_over_hold;
-  assign second_tree = ~first_tree & (tree_over_hold | tree_over_bypass);
-  assign second_hold = ~first_hold & (hold_over_tree | hold_over_bypass);
-  assign second_bypass = ~first_bypass & (bypass_over_tree | bypass_over_hold);
+  // rank by the number of other candidates beaten
+  wire first_tree;
+  wire first_hold;
+  wire first_spare;
+  wire first_bypass;
+  wire second_tree;
+  wire second_hold;
+  wire second_spare;
+  wire second_bypass;
+  wire third_tree;
+  wire third_hold;
+  wire third_spare;
+  wire third_bypass;
+
+  assign first_tree = &tree_beats;
+  assign first_hold = &hold_beats;
+  assign first_spare = &spare_beats;
+  assign first_bypass = &bypass_beats;
+  assign second_tree = ~first_tree & ((tree_beats[0] & tree_beats[1]) | (tree_beats[0] & tree_beats[2]) | (tree_beats[1] & tree_beats[2]));
+  assign second_hold = ~first_hold & ((hold_beats[0] & hold_beats[1]) | (hold_beats[0] & hold_beats[2]) | (hold_beats[1] & hold_beats[2]));
+  assign second_spare = ~first_spare & ((spare_beats[0] & spare_beats[1]) | (spare_beats[0] & spare_beats[2]) | (spare_beats[1] & spare_beats[2]));
+  assign second_bypass = ~first_bypass & ((bypass_beats[0] & bypass_beats[1]) | (bypass_beats[0] & bypass_beats[2]) | (bypass_beats[1] & bypass_beats[2]));
+  assign third_tree = ^tree_beats & ~first_tree;
+  assign third_hold = ^hold_beats & ~first_hold;
+  assign third_spare = ^spare_beats & ~first_spare;
+  assign third_bypass = ^bypass_beats & ~first_bypass;
 
   // Each candidate carries whether its head has a successor and that
   // successor's age, as they will be at the next edge. The flow table gives
@@ -286,39 +314,74 @@ module rrp_select #(
   // bypass candidate get them from flops.
   wire tree_has_next;
   wire hold_has_next_now;
+  wire spare_has_next_now;
   wire bypass_has_next;
   wire [7:0] tree_next_now;
   wire [7:0] hold_next_now;
+  wire [7:0] spare_next_now;
   wire [7:0] bypass_next_now;
 
   assign tree_has_next = tree_more | (enq_valid & (enq_flow == tree_flow));
   assign hold_has_next_now = hold_has_next | (enq_valid & (enq_flow == hold_flow));
+  assign spare_has_next_now = spare_has_next | (enq_valid & (enq_flow == spare_flow));
   assign bypass_has_next = (bypass_tail != bypass_head) | (enq_valid & (enq_flow == rel_flow));
-  assign tree_next_now = (enq_append & (enq_tail == tree_entry)) ? 8'd0 : tree_next_age;
+  wire tree_next_kept;
+  wire bypass_next_kept;
+
+  // The late successor ages of the tree and bypass candidates go straight into
+  // the selects below, with a successor appended in this cycle (age zero)
+  // taken out by the select instead of by a mux on the age.
+  assign tree_next_kept = ~(enq_append & (enq_tail == tree_entry));
+  assign bypass_next_kept = ~(enq_append & (enq_tail == bypass_head));
+  assign tree_next_now = {8{tree_next_kept}} & tree_next_age;
   assign hold_next_now = (enq_append & (enq_tail == hold_entry)) ? 8'd0 : hold_next_age + {7'd0, age_step & (hold_next_age != 8'hff)};
-  assign bypass_next_now = (enq_append & (enq_tail == bypass_head)) ? 8'd0 : bypass_next_age;
+  assign spare_next_now = (enq_append & (enq_tail == spare_entry)) ? 8'd0 : spare_next_age + {7'd0, age_step & (spare_next_age != 8'hff)};
+  assign bypass_next_now = {8{bypass_next_kept}} & bypass_next_age;
 
   // The flow released in the previous cycle gets its new head at the next
   // edge, and with it whether that head has a successor.
   assign next_has_next = bypass_has_next;
 
-  // release, or park the best candidate while the output has no credit
+  // Release the oldest and park the next two. Without a credit nothing is
+  // released and the two oldest are parked. Two hold registers keep a
+  // dropped candidate behind two older ones for the two decisions it needs
+  // to come back through the tree.
   wire take_tree;
   wire take_hold;
+  wire take_spare;
   wire take_bypass;
   wire park_tree;
   wire park_hold;
+  wire park_spare;
   wire park_bypass;
+  wire hold_tree;
+  wire hold_hold;
+  wire hold_spare;
+  wire hold_bypass;
+  wire spare_tree;
+  wire spare_hold;
+  wire spare_spare;
+  wire spare_bypass;
 
   assign take_tree = release_ok & first_tree;
   assign take_hold = release_ok & first_hold;
+  assign take_spare = release_ok & first_spare;
   assign take_bypass = release_ok & first_bypass;
-  assign park_tree = release_ok ? second_tree : first_tree;
-  assign park_hold = release_ok ? second_hold : first_hold;
-  assign park_bypass = release_ok ? second_bypass : first_bypass;
+  assign hold_tree = release_ok ? second_tree : first_tree;
+  assign hold_hold = release_ok ? second_hold : first_hold;
+  assign hold_spare = release_ok ? second_spare : first_spare;
+  assign hold_bypass = release_ok ? second_bypass : first_bypass;
+  assign spare_tree = release_ok ? third_tree : second_tree;
+  assign spare_hold = release_ok ? third_hold : second_hold;
+  assign spare_spare = release_ok ? third_spare : second_spare;
+  assign spare_bypass = release_ok ? third_bypass : second_bypass;
+  assign park_tree = hold_tree | spare_tree;
+  assign park_hold = hold_hold | spare_hold;
+  assign park_spare = hold_spare | spare_spare;
+  assign park_bypass = hold_bypass | spare_bypass;
 
-  assign read_valid = take_tree | take_hold | take_bypass;
-  assign read_entry = ({8{take_tree}} & tree_entry) | ({8{take_hold}} & hold_entry) | ({8{take_bypass}} & bypass_head);
+  assign read_valid = take_tree | take_hold | take_spare | take_bypass;
+  assign read_entry = ({8{take_tree}} & tree_entry) | ({8{take_hold}} & hold_entry) | ({8{take_spare}} & spare_entry) | ({8{take_bypass}} & bypass_head);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -327,39 +390,49 @@ module rrp_select #(
     else begin
       rel_valid <= read_valid;
     end
-    rel_flow <= ({8{take_tree}} & tree_flow) | ({8{take_hold}} & hold_flow) | ({8{take_bypass}} & rel_flow);
+    rel_flow <= ({8{take_tree}} & tree_flow) | ({8{take_hold}} & hold_flow) | ({8{take_spare}} & spare_flow) | ({8{take_bypass}} & rel_flow);
     rel_entry <= read_entry;
     rel_bypass <= take_bypass;
-    rel_has_next <= (take_tree & tree_has_next) | (take_hold & hold_has_next_now) | (take_bypass & bypass_has_next);
-    rel_next_age <= ({8{take_tree}} & tree_next_now) | ({8{take_hold}} & hold_next_now) | ({8{take_bypass}} & bypass_next_now);
+    rel_has_next <= (take_tree & tree_has_next) | (take_hold & hold_has_next_now) | (take_spare & spare_has_next_now) | (take_bypass & bypass_has_next);
+    rel_next_age <= ({8{take_tree & tree_next_kept}} & tree_next_age) | ({8{take_hold}} & hold_next_now) | ({8{take_spare}} & spare_next_now) | ({8{take_bypass & bypass_next_kept}} & bypass_next_age);
   end
 
-  // hold register, with the candidates' ages stepped beside the choice
+  // hold registers, with the candidates' ages stepped beside the choice
   wire [7:0] tree_age_stepped;
   wire [7:0] hold_age_stepped;
+  wire [7:0] spare_age_stepped;
   wire [7:0] bypass_age_stepped;
 
   assign tree_age_stepped = tree_age + {7'd0, age_step & (tree_age != 8'hff)};
   assign hold_age_stepped = hold_age + {7'd0, age_step & (hold_age != 8'hff)};
+  assign spare_age_stepped = spare_age + {7'd0, age_step & (spare_age != 8'hff)};
   assign bypass_age_stepped = rel_next_age + {7'd0, age_step & (rel_next_age != 8'hff)};
 
   always @(posedge clk) begin
     if (reset) begin
       hold_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end
     else begin
-      hold_valid <= park_tree | park_hold | park_bypass;
+      hold_valid <= hold_tree | hold_hold | hold_spare | hold_bypass;
+      spare_valid <= spare_tree | spare_hold | spare_spare | spare_bypass;
     end
-    hold_flow <= ({8{park_tree}} & tree_flow) | ({8{park_hold}} & hold_flow) | ({8{park_bypass}} & rel_flow);
-    hold_entry <= ({8{park_tree}} & tree_entry) | ({8{park_hold}} & hold_entry) | ({8{park_bypass}} & bypass_head);
-    hold_age <= ({8{park_tree}} & tree_age_stepped) | ({8{park_hold}} & hold_age_stepped) | ({8{park_bypass}} & bypass_age_stepped);
-    hold_has_next <= (park_tree & tree_has_next) | (park_hold & hold_has_next_now) | (park_bypass & bypass_has_next);
-    hold_next_age <= ({8{park_tree}} & tree_next_now) | ({8{park_hold}} & hold_next_now) | ({8{park_bypass}} & bypass_next_now);
+    hold_flow <= ({8{hold_tree}} & tree_flow) | ({8{hold_hold}} & hold_flow) | ({8{hold_spare}} & spare_flow) | ({8{hold_bypass}} & rel_flow);
+    hold_entry <= ({8{hold_tree}} & tree_entry) | ({8{hold_hold}} & hold_entry) | ({8{hold_spare}} & spare_entry) | ({8{hold_bypass}} & bypass_head);
+    hold_age <= ({8{hold_tree}} & tree_age_stepped) | ({8{hold_hold}} & hold_age_stepped) | ({8{hold_spare}} & spare_age_stepped) | ({8{hold_bypass}} & bypass_age_stepped);
+    hold_has_next <= (hold_tree & tree_has_next) | (hold_hold & hold_has_next_now) | (hold_spare & spare_has_next_now) | (hold_bypass & bypass_has_next);
+    hold_next_age <= ({8{hold_tree & tree_next_kept}} & tree_next_age) | ({8{hold_hold}} & hold_next_now) | ({8{hold_spare}} & spare_next_now) | ({8{hold_bypass & bypass_next_kept}} & bypass_next_age);
+    spare_flow <= ({8{spare_tree}} & tree_flow) | ({8{spare_hold}} & hold_flow) | ({8{spare_spare}} & spare_flow) | ({8{spare_bypass}} & rel_flow);
+    spare_entry <= ({8{spare_tree}} & tree_entry) | ({8{spare_hold}} & hold_entry) | ({8{spare_spare}} & spare_entry) | ({8{spare_bypass}} & bypass_head);
+    spare_age <= ({8{spare_tree}} & tree_age_stepped) | ({8{spare_hold}} & hold_age_stepped) | ({8{spare_spare}} & spare_age_stepped) | ({8{spare_bypass}} & bypass_age_stepped);
+    spare_has_next <= (spare_tree & tree_has_next) | (spare_hold & hold_has_next_now) | (spare_spare & spare_has_next_now) | (spare_bypass & bypass_has_next);
+    spare_next_age <= ({8{spare_tree & tree_next_kept}} & tree_next_age) | ({8{spare_hold}} & hold_next_now) | ({8{spare_spare}} & spare_next_now) | ({8{spare_bypass & bypass_next_kept}} & bypass_next_age);
   end
 
   // next cycle's stage 1 mask: released, parked, and the tree's new candidate
   wire [255:0] tree_decode;
   wire [255:0] hold_decode;
+  wire [255:0] spare_decode;
   wire [255:0] bypass_decode;
   wire [FLOWS-1:0] stage3_mask;
   reg [FLOWS-1:0] stage2_mask;
@@ -367,8 +440,9 @@ module rrp_select #(
 
   assign tree_decode = {255'd0, take_tree | park_tree} << tree_flow;
   assign hold_decode = {255'd0, take_hold | park_hold} << hold_flow;
+  assign spare_decode = {255'd0, take_spare | park_spare} << spare_flow;
   assign bypass_decode = {255'd0, take_bypass | park_bypass} << rel_flow;
-  assign stage3_mask = tree_decode[FLOWS-1:0] | hold_decode[FLOWS-1:0] | bypass_decode[FLOWS-1:0];
+  assign stage3_mask = tree_decode[FLOWS-1:0] | hold_decode[FLOWS-1:0] | spare_decode[FLOWS-1:0] | bypass_decode[FLOWS-1:0];
 
   always @(*) begin
     for (k = 0; k < FLOWS; k = k + 1) begin
