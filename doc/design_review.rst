@@ -32,7 +32,7 @@ Architecture review
        releases once in three or four cycles (250 to 333 per mille), and
        interleaved flows leave out of order.
      - Stage 1 masks the flows that the later stages may still release.
-       Stage 3 chooses by age among the tree candidate, a hold register and
+       Stage 3 chooses by age among the tree candidate, two hold registers and
        the new head of the flow released in the previous cycle. The exact
        rule is in the plan, section Search.
      - ``sustained`` (one completion per flow, one backlogged flow, both at
@@ -156,14 +156,13 @@ Second review
        one stage-1 group. The group offers its oldest flow in three cycles in
        a row, before its release is visible, and two of every three slots
        are lost.
-     - Fixed by the search as built. Stage 1 masks the
-       last release, the hold register and the tree candidate, and does not
-       offer its own previous pick unless it has nothing else (the
-       fallback). Stage 2 drops a pick that stage 3 already holds. The
+     - Fixed by the search as built. Stage 1 masks the last release, the
+       hold registers and the tree candidate, and a group does not offer
+       its previous pick in the cycle after that pick won stage 2. The
        sixteen flows leave in 16 consecutive cycles. The plan, section
        Search, gives the rule and the slot-loss patterns that remain.
      - ``sustained`` (16 flows of one logical device, one completion each,
-       no slot lost), the search's unit patterns, the model's order bound in
+       no slot lost), ``make select-order``, the model's order bound in
        every run
    * - 2
      - high
@@ -234,24 +233,23 @@ Later findings
        A group whose pick lost stage 2 had that flow masked in the next
        cycle although it had no other flow to offer, so the groups offered
        picks only every other cycle.
-     - Fixed by the fallback. A group with nothing else to
-       offer offers its previous pick again, and stage 2 drops a pick that
-       stage 3 already holds, so no flow reaches stage 3 twice. The k flows
-       leave in k cycles.
-     - the search's unit patterns, which are not yet in the repository's
-       tests. The flows of ``sustained`` share one logical device.
+     - Fixed. A group offers its previous pick again unless that pick won
+       stage 2 in the same cycle, so no flow reaches stage 3 twice and the
+       k flows leave in k cycles.
+     - ``make select-order`` (drains with one completion in each logical
+       device), and ``select-order-bad``, in which groups that never offer
+       their previous pick again lose slots
    * - 8
      - medium
      - A group hides its oldest flow in the cycle after it lost stage 2, so
-       a younger head of another group can go first. In a nearly full drain
-       over all 256 flows (FLOWS = 256) the interface's order bound of 16
-       cycles was exceeded by up to 23 cycles in unit runs and by 18 to 43
-       cycles in the bench's ``nearfull`` run.
-     - None yet, listed as a weakness of the rule in the plan, section
-       Search. At FLOWS = 144 and 128 the bound holds.
-     - ``nearfull`` at FLOWS = 128 (passes), the model's order bound in
-       every run
-
+       a younger head of another group can go first. Nearly full drains
+       passed older heads by up to 43 cycles at FLOWS = 256, and by 28
+       cycles at FLOWS = 128 in ``nearfull`` (slice 1 alone on host port 0,
+       mostly hot flows), against the interface's 16.
+     - Fixed. A group keeps its previous pick while that pick is still its
+       oldest open flow and did not win stage 2 (plan, section Search).
+     - ``nearfull``, ``make select-order`` at FLOWS = 128, 144 and 256, and
+       ``select-order-bad`` with the search as it was
    * - 9
      - medium
      - Slices 0 and 1 share host port 2, and slice 1 also sends to port 0,
@@ -271,6 +269,18 @@ Later findings
        first free one at least one free completion leaves for every two slow
        ones). ``sustained`` stays at 1,000 per mille, and ``rst_core``
        drains within its 500 cycles.
+   * - 10
+     - medium
+     - Stage 3 drops its third candidate, which then misses two decisions
+       while it comes back through the tree. If the single hold register is
+       released in the first of them, the second can release a head two
+       age steps younger than the dropped one (22 cycles in a unit run at
+       FLOWS = 128, up to 57 in others).
+     - A second hold register. A dropped candidate always has two older
+       ones parked, so both decisions release a head at least as old (plan,
+       section Search, Release order).
+     - ``make select-order``, and ``select-order-bad`` with a single hold
+       register
 
 Memory BIST, which no finding touched, is covered by the ``mbist`` run (all 56
 macros pass) and the ``mbist_fault`` run (a stuck bit in one macro is

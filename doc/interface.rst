@@ -208,17 +208,28 @@ Release order
 Within a flow, completions leave in the order in which they were taken. Across
 flows the slice searches for the eligible flow whose queued head is oldest.
 The search is pipelined, so its exact rule is stated in the plan's section
-Search. What the reference model checks is this bound: when a completion of
-flow f is released, no other flow of the slice had, in each of the four cycles
-before, an eligible head that was taken more than 16 cycles before f's head
-(heads taken within the last 2,000 cycles; older heads compare as equal and go
-in flow order). While any flow is eligible, a slice with a crossbar credit
-releases one completion in every cycle, except in the slot-loss patterns
-that the plan's section Search lists (three or fewer eligible flows, the
-cycle after one without a crossbar credit, and a candidate that loses its
-eligibility in the last stage). The 16-cycle bound was seen to be exceeded
-at FLOWS = 256 (by up to 43 cycles in a nearly full drain), and holds in the
-bench at FLOWS = 128 and 144.
+Search. What the reference model checks is this bound, which holds at every
+FLOWS from 128 to 256: when a completion of flow f is released, no other flow
+of the slice had, in each of the four cycles before, an eligible head that was
+taken more than 16 cycles before f's head. A head taken more than 2,000
+cycles before counts as taken 2,000 cycles before, so a young head may not
+pass it, while two such heads may leave in either order.
+
+The bound counts cycles as follows. A completion taken at edge k (valid and
+ready high at ``mc``) is queued, and its flow can be eligible, from edge k+1.
+It is released by the decision of the search's last stage, in the cycle that
+ends four edges before its host port's output register takes it when the port
+takes it at once. The bound holds while the eligibility of the flows changes
+only through their own completions, and not across a change of CTRL.ENABLE
+or ``port_busy`` or a refill that cuts an allowance.
+
+While any flow is eligible, a slice with a crossbar credit releases one
+completion in every cycle, except in the slot-loss patterns that the plan's
+section Search lists: three or fewer eligible flows, the cycles after one
+without a crossbar credit, and a candidate that loses its eligibility in the
+last stage. The first applies to a decision when three or fewer flows were
+eligible in any of the six cycles up to it, a flow counting as eligible until
+the cycle after the decision that releases its last completion.
 
 Crossbar and contention
 -----------------------

@@ -39,7 +39,7 @@ data store     ``rrp_data_store``  eight fakeram7_64x256 in four banks
 link store     ``rrp_link_store``  one fakeregfile_128x64
 flow table     ``rrp_flow_table``  head, tail, tag and age per flow, in flops
 buckets        ``rrp_bucket``      four fakeregfile_64x64, allowances in flops
-search         ``rrp_select``      three-stage age tree and hold register
+search         ``rrp_select``      three-stage age tree, two hold registers
 release        ``rrp_release``     data read, output register, credits
 write bus      ``rrp_wbus_pipe``   three register stages, no reset
 memory BIST    ``rrp_mbist``       March C- over the 13 macros
@@ -208,60 +208,63 @@ one flow can release in consecutive cycles.
 For a stage 1 that runs in cycle s, the rule is this.
 
 1. Stage 1 sees the flow state after the releases of cycles up to s-2. In
-   each group of 16 flows (one logical device, flows 16g to 16g+15) it picks the oldest eligible flow that is
-   neither masked nor its own pick of cycle s-1. The mask holds the flow
-   released in cycle s-1, the flow in the hold register and the stage-2
-   winner of cycle s-1. A group with nothing else to offer offers its own
-   pick of cycle s-1 again, if that flow is still eligible and not masked
-   (the fallback).
-2. Stage 2, in cycle s+1, first drops every group pick that equals one of the
-   three flows that stage 3 holds in that cycle (tree candidate, hold
-   register, last release). It then takes the oldest of the remaining picks
-   by the ages captured in stage 1, ties going to the lower group. Its winner
-   is the tree candidate.
-3. Stage 3, in cycle s+2, has up to three candidates: the tree candidate, the
-   flow in the hold register, and the bypass candidate. The bypass candidate
-   is the flow released in the previous cycle with its new head, which comes
-   from the link store through its bypass. It is eligible when that head
-   exists and the allowance is at least 2, since one decrement is still in
-   flight. Every candidate must be eligible in the current state. The oldest
-   is released when a crossbar credit is left and the slice is ready, and the
-   oldest eligible loser goes into the hold register. With no credit nothing
-   is released and the oldest eligible candidate goes into the hold register.
-   The hold register is emptied otherwise.
+   each group of 16 flows (one logical device, flows 16g to 16g+15) a flow
+   is open when it is eligible and not masked. The mask holds the flow
+   released in cycle s-1, the flows in the two hold registers and the
+   stage-2 winner of cycle s-1, which is the tree candidate. The group keeps
+   its pick of cycle s-1 if that flow is still open, no other open flow of
+   the group is older, and it did not win stage 2 in cycle s. Otherwise it
+   picks the oldest open flow other than its pick of cycle s-1.
+2. Stage 2, in cycle s+1, takes the oldest of the group picks by the ages
+   captured in stage 1, ties going to the lower group. Its winner is the
+   tree candidate.
+3. Stage 3, in cycle s+2, has up to four candidates: the tree candidate, the
+   flows in the two hold registers, and the bypass candidate. The bypass
+   candidate is the flow released in the previous cycle with its new head,
+   which comes from the link store through its bypass. It is eligible when
+   that head exists and the allowance is at least 2, since one decrement is
+   still in flight. Every candidate must be eligible in the current state.
+   The oldest is released when a crossbar credit is left and the slice is
+   ready, and the next two go into the hold registers. With no credit
+   nothing is released and the two oldest go into the hold registers. Any
+   other candidate is dropped, and a hold register with nothing to take is
+   emptied.
 
-Ages step every 8 cycles and saturate at 255. The larger age is older, and
-ties go to the lower flow number. Each group of stage 1 compares its 16 heads
-in ``rrp_age_pick``, two rounds of four. The pairwise order inside each set
-of four flows, which the first round needs, is registered in the flow table.
-Stage 2 runs once and compares all pairs of group picks in one round
+Ages step every 8 cycles and saturate at 255, which a head reaches between
+2,033 and 2,040 cycles after it was taken. The larger age is older, and ties
+go to the lower flow number. Each group of stage 1 compares its 16 heads in
+``rrp_age_pick``, two rounds of four. The pairwise order inside each set of
+four flows, which the first round needs, is registered in the flow table.
+Beside that tree, 16 compares of the previous pick's age (the captured age,
+stepped as the flow table stepped it) with the group's other open heads
+decide whether the group keeps its pick. The register load is chosen by that
+result and by the group's own stage-2 win of the same cycle. Stage 2 runs
+once and compares all pairs of group picks in one round
 (``rrp_age_pick16``), which is shallower.
 
-No flow can reach stage 3 twice. The tree candidate of cycle t cannot be a
-flow released in cycle t-3 or t-2, because the stage-1 mask of cycle t-2 holds
-every flow that stage 3 could release in those cycles. It cannot be the flow
-released in t-1 either, because stage 2 drops in cycle t-1 every flow that
-stage 3 holds then, and that filter also keeps it apart from the hold register
-and the bypass candidate of cycle t.
-The hold register and the bypass candidate differ by induction, since a flow
-is either parked or released in a cycle, never both.
+No flow can reach stage 3 twice. A group register of cycle s+1 holds a flow
+that was open in cycle s, so none of the flows that stage 3 held or released
+in cycle s, and it is not the tree candidate of cycle s+1, because a group
+whose pick won stage 2 in cycle s picks another flow. So the tree candidate
+of cycle s+2 is none of the flows that stage 3 held in cycle s+1 or released
+in cycles s-1 to s+1, whose releases stage 1 in cycle s did not yet see. The
+hold registers and the bypass candidate differ by induction, since a flow is
+either parked or released in a cycle, never both.
 
 Three cases show how it behaves.
 
 *Sixteen flows of one logical device with one completion each.* Stage 1
-offers flow 0, then flow 1 because its own previous pick is excluded, then
-flow 2 because flow 0 is the tree candidate and masked, and so on. The flows
-leave in 16 consecutive cycles in age order. Without the mask the group would
-offer flow 0 three cycles in a row, and two of every three slots would be
-lost.
+offers flow 0, then flow 1 because flow 0 won stage 2, then flow 2 because
+flow 0 is the tree candidate and masked, and so on. The flows leave in 16
+consecutive cycles in age order. Without the mask the group would offer flow
+0 three cycles in a row, and two of every three slots would be lost.
 
 *One flow in each of several logical devices, one completion each.* Every
-group offers its only flow, and after losing stage 2 it offers the same flow
-again through the fallback. Stage 2 drops the one that stage 3 already holds
-and passes the next, so the flows leave one per cycle, k flows in k cycles.
-Without the fallback a group had its flow excluded in the cycle after it lost
-stage 2, so the groups offered picks only every other cycle and k flows took
-2k - 1 cycles. At FLOWS = 128 that is eight flows in 8 cycles instead of 15.
+group offers its only flow, and a group whose flow lost stage 2 offers it
+again, so stage 2 has a winner in every cycle and the flows leave one per
+cycle, k flows in k cycles. A group that did not offer its previous pick
+again would offer picks only every other cycle, and k flows would take
+2k - 1 cycles.
 
 *One backlogged flow.* Once it is released, the flow stays masked in stage 1
 and comes back every cycle as the bypass candidate with its next head. It
@@ -273,57 +276,76 @@ Slot-loss patterns
 While any flow is eligible and a credit is left, a slot is lost only in the
 patterns below. They are listed weaknesses of the rule.
 
-a. Three or fewer eligible flows, when stage 3 drops a candidate. The dropped
-   flow needs two cycles to come back through the tree, and nothing else can
-   fill the slot.
-b. The cycle after one with no crossbar credit. Stage 3 parks only the oldest
-   candidate and drops the others, so the next cycle can be empty. This has
-   been seen with up to four eligible flows.
+a. Three or fewer eligible flows. The tree needs three cycles to bring a
+   flow to stage 3, so a few flows that are masked, already in stage 3 or
+   just released can leave stage 2 without a winner. The flow table counts
+   a flow as eligible until the cycle after the decision that releases its
+   last completion, and the pattern applies when that count is three or
+   less in any of the six cycles up to the decision.
+b. The cycles after one with no crossbar credit. Stage 3 parks the two
+   oldest candidates and drops the others, which need two cycles to come
+   back through the tree.
 c. A candidate that becomes ineligible at stage 3, because its port turned
    busy, ENABLE was cleared, or a refill cut its allowance.
 
-Pattern a is shown by flow 0x00 with three completions and flows 0x10 and
-0x20 with one each, all of the same age. They are queued while CTRL.ENABLE is
-clear, so that all three become eligible in the same cycle. Cycle 0 below is
-the first cycle in which stage 1 sees ENABLE set.
+The two hold registers keep few flows from losing the slots that a single
+one lost. For example, flow 0x00 with three completions and flows 0x10 and
+0x20 with one each, all of the same age, are queued while CTRL.ENABLE is
+clear, so that all three become eligible in the same cycle. Cycle 0 below is the first cycle
+in which stage 1 sees ENABLE set.
 
-=====  ================  ==============  ========  ===========  ========
-cycle  stage-1 picks     tree candidate  hold      bypass       released
-=====  ================  ==============  ========  ===========  ========
-0      0x00, 0x10, 0x20  --              --        --           none
-1      0x00, 0x10, 0x20  --              --        --           none
-2      0x10, 0x20        0x00            --        --           0x00
-3      0x20              0x10            --        0x00         0x00
-4      none              0x20            0x10      0x00         0x00
-5      0x20              --              0x10      0x00 (dry)   0x10
-6      0x20              --              --        0x10 (dry)   none
-7      none              0x20            --        --           0x20
-=====  ================  ==============  ========  ===========  ========
+=====  ================  ==============  ===========  ===========  ========
+cycle  stage-1 picks     tree candidate  hold         bypass       released
+=====  ================  ==============  ===========  ===========  ========
+0      0x00, 0x10, 0x20  --              --           --           none
+1      0x10, 0x20        --              --           --           none
+2      0x20              0x00            --           --           0x00
+3      none              0x10            --           0x00         0x00
+4      none              0x20            0x10         0x00         0x00
+5      none              --              0x10, 0x20   0x00 (dry)   0x10
+6      none              --              0x20         0x10 (dry)   0x20
+=====  ================  ==============  ===========  ===========  ========
 
-In cycle 1 every group offers its pick again through the fallback. In cycle 2
-group 0 offers nothing, since flow 0x00 is the tree candidate and masked. In
-cycle 4 the bypass flow beats both other candidates, flow 0x10 is parked and
-flow 0x20 is dropped. Group 2 cannot offer flow 0x20 again before cycle 5,
-because it is masked as the tree candidate of cycle 4, and stage 3 sees it
-only in cycle 7. Flow 0x00 runs dry in cycle 5 and the hold register is spent
-there, so cycle 6 is empty. The five completions take six cycles. With more
-eligible flows in other groups stage 2 has a winner in every cycle and the
-slot is filled.
+In cycle 4 the bypass flow beats both other candidates, and flows 0x10 and
+0x20 both go into the hold registers. The five completions leave in five
+consecutive cycles. With a single hold register flow 0x20 would be dropped
+there and would reach stage 3 again only in cycle 7, so cycle 6 would be
+lost.
 
 Release order
 ^^^^^^^^^^^^^
 
 The reference model checks the bound in the Cloverleaf-RRP interface (section
-Release order), under which no flow waits behind a younger one by more than 16
-cycles of age for four cycles in a row.
+Release order). It holds because no eligible flow is kept out of stage 3 while
+a younger head is released. Take a flow D whose head is eligible in each of
+the four cycles before decision t, so stage 1 saw it from cycle t-4 on.
 
-The rule has a weakness here. A group hides its oldest flow in the cycle after
-that flow lost stage 2, so a younger head of another group can go first. With
-many groups backlogged this adds up. In a nearly full drain over all 256 flows
-(FLOWS = 256) the bound was exceeded by up to 23 cycles in unit runs of the
-search and by 18 to 43 cycles in the bench's nearfull run. At FLOWS = 144 and
-128 the nearfull run passes the bound. The weakness is listed and stays open
-(see Open points).
+* If D is a candidate at t, the release is at least as old as D in age steps.
+* If D was open at stage 1 in cycle t-2, its group register holds D or an
+  older flow in cycle t-1, since a group keeps its oldest open flow until
+  that flow wins stage 2. The tree candidate at t is then at least as old as
+  D.
+* If D was masked in cycle t-2, stage 3 held it in cycle t-3. From there it
+  stays parked, or it is released and its next head comes back as the
+  bypass candidate, or stage 3 drops it.
+* A flow dropped at decision d is behind two older candidates that went into
+  the hold registers, so the release at d+1 is at least as old as D.
+  Decision d+1 parks two of its candidates, and since two of them were older
+  than D, one that it parks is too, so the release at d+2 is at least as old
+  as D as well. Stage 1 sees D again in cycle d+1, and the second case
+  applies from decision d+3 on.
+
+A release at least as old in age steps was taken at most 7 cycles after D,
+because the age counts 8-cycle steps, which is within the 16 cycles of the
+bound. Heads past 255 steps compare as equal, so the interface counts every
+head older than 2,000 cycles as taken 2,000 cycles before. The argument needs
+the parked candidates to stay eligible. When one of them loses its
+eligibility at stage 3 (pattern c), a flow dropped in the cycle before can
+be passed by a younger head for up to two decisions.
+
+The unit runs of the search (``make select-order``) drain a nearly full
+buffer 200 times at each of FLOWS = 128, 144 and 256, and check the bound
+and pattern a at every decision.
 
 Release
 ~~~~~~~
@@ -972,8 +994,9 @@ Verification
 The testbench is written from the Cloverleaf-RRP interface and checks every
 run against the reference model. The runs and what each covers are listed in
 the Cloverleaf-RRP design review. The figures that this plan records are
-below. The bench figures come from its runs at FLOWS = 128 on the RTL with the
-search's fallback (run record "Slice size on the present RTL: FLOWS = 128").
+below. The bench figures come from its runs at FLOWS = 128 (run record "Slice
+size on the present RTL: FLOWS = 128"), and the release-order row from the
+search as described under Search.
 
 =======================================  ===========  ==================================================
 figure                                   target       result
@@ -981,7 +1004,7 @@ figure                                   target       result
 releases per 1,000 cycles, worst slice   1,000        1,000 (``sustained``)
 latency in clk edges                     14 at most   8 (``latency``)
 releases per 1,000 cycles, contended     recorded     600 to 650 a slice, mean 619 (``contend``)
-release order bound, nearly full         met          met at FLOWS = 128 and 144 (``nearfull``)
+release order bound, nearly full         met          met (``nearfull``, unit runs at 128 to 256)
 top strip global-route overflow          none         not recorded yet
 static IR drop, slice and top            1.0%, 1.4%   see the README's target table
 =======================================  ===========  ==================================================
@@ -992,23 +1015,14 @@ Open points
 
 These points are not settled yet.
 
-* Release order at FLOWS = 256. The weakness described under Search lets a
-  younger head of another group go first, and at FLOWS = 256 the bound of the
-  interface (section Release order) was exceeded by up to 43 cycles. The
-  design is built at FLOWS = 128, where the bound holds in the bench, but the
-  interface accepts FLOWS up to 256 without this exception.
-* Slot-loss patterns. The interface excuses lost slots in the patterns listed
-  under Search and describes them as a few eligible flows in different
-  logical devices, each with one completion. Patterns b and c and the example
-  of pattern a do not fit that description.
 * Core reset during a core-side access. The interface says that such an
   access ends with ERROR. It can end OKAY when the core answered it before the
   reset was seen on the AHB side (section Clocks and resets above).
 * Slice routing at 64%. The slice is placed at FLOWS = 128 and routes with
   about 10,000 router violations in its logic column (see Slice outline).
-* Search unit patterns. The slot-loss patterns and the FLOWS = 256 drains
-  were found with unit runs of the search that are not yet part of the
-  repository's tests.
+* Search unit patterns. The examples of the slot-loss patterns are not part
+  of the repository's tests, while the nearly full drains at FLOWS = 128, 144
+  and 256 are (``make select-order``).
 
 
 RTL freeze
@@ -1043,3 +1057,13 @@ Changes after freeze:
   bank select is a one-hot register in place of a binary one. The slice then
   has 75,890 cells after synthesis and is 138.672 um wide (one die step
   more), and its router left 206 violations (``runs/slice_read_chain.rst``).
+* Commit bc0fa03, for the failing ``nearfull`` drains and unit runs of the
+  search at FLOWS = 128 to 256, in which older heads were passed by up to 38
+  cycles against the 16 of the interface (section Release order). A group offers
+  its previous pick again while it lost stage 2 and is still its oldest open
+  flow, and stage 3 parks into two hold registers (section Search). The flow
+  table registers its age step, to keep the search's longest paths as short
+  as before. Synthesis then gives 76,251 cells a slice (75,903 before). Its
+  estimate of the worst slack is +3.8 ps (+5.0 ps before, on the successor
+  age of stage 3), now on the ingress free lists from the release register,
+  which the change does not touch. The search's own worst path is at +4.7 ps.
