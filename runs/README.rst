@@ -138,4 +138,7 @@ e85dc18   128    top, slack only  sign-off   +7.5 ps     0     +2.0  0         n
                                                                ps
 e85dc18   128    slice, whole     sign-off   +15.8 ps    0     +3.5  0         0      12,371 um2  signoff_two_builds.rst
                  run                                           ps
+32c5421   128    slice            synthesis  +5.0 ps     n/a   n/a   n/a       n/a    23,358 um2  search_order.rst
+bc0fa03   128    slice, search    synthesis  +3.8 ps     n/a   n/a   n/a       n/a    23,483 um2  search_order.rst
+                 order
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
