@@ -276,12 +276,10 @@ Slot-loss patterns
 While any flow is eligible and a credit is left, a slot is lost only in the
 patterns below. They are listed weaknesses of the rule.
 
-a. Three or fewer eligible flows. The tree needs three cycles to bring a
-   flow to stage 3, so a few flows that are masked, already in stage 3 or
-   just released can leave stage 2 without a winner. The flow table counts
-   a flow as eligible until the cycle after the decision that releases its
-   last completion, and the pattern applies when that count is three or
-   less in any of the six cycles up to the decision.
+a. Three or fewer eligible flows, counted over the cycles that the
+   Cloverleaf-RRP interface gives (section Release order). The tree needs
+   three cycles to bring a flow to stage 3, so a few flows that are masked,
+   already in stage 3 or just released can leave stage 2 without a winner.
 b. The cycles after one with no crossbar credit. Stage 3 parks the two
    oldest candidates and drops the others, which need two cycles to come
    back through the tree.
