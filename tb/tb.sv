@@ -1006,7 +1006,7 @@ module tb;
   localparam int AGED_TURNS = 7;
   localparam int AGED_HOLD = 1700;
   localparam int HOT_DRAINS = 8;
-  localparam logic [31:0] HOT_SEED = 32'd14;
+  localparam logic [31:0] HOT_SEED = 32'd19;
 
   task automatic run_nearfull();
     logic ready_dropped;
