@@ -243,9 +243,9 @@ Later findings
      - medium
      - A group hides its oldest flow in the cycle after it lost stage 2, so
        a younger head of another group can go first. Nearly full drains
-       passed older heads by up to 43 cycles at FLOWS = 256, and by 28
-       cycles at FLOWS = 128 in ``nearfull`` (slice 1 alone on host port 0,
-       mostly hot flows), against the interface's 16.
+       passed older heads by up to 43 cycles at FLOWS = 256, and by 21 to
+       28 cycles at FLOWS = 128 in ``nearfull`` (slice 1 alone on host port
+       0, mostly hot flows), against the interface's 16.
      - Fixed. A group keeps its previous pick while that pick is still its
        oldest open flow and did not win stage 2 (plan, section Search).
      - ``nearfull``, ``make select-order`` at FLOWS = 128, 144 and 256, and

@@ -5,9 +5,12 @@ The interface bounds the release order of a slice: no release passes a head
 that is more than 16 cycles older and was eligible in the four cycles
 before. The ``nearfull`` run now drains slice 1 eight times with every
 logical device on host port 0, 240 to 254 completions each, mostly on one to
-sixteen hot flows. On the search of 32c5421 the model stopped it::
+sixteen hot flows. On the search of 32c5421 the model stopped it, first with
+the sequence of seed 14 and then with that of seed 19, which is kept since it
+also catches a mutant of the new search (below)::
 
   MODEL ERROR at cycle 13151: slice 1 released flow 05 (taken at 12828) while flow 58 had waited since 12800
+  MODEL ERROR at cycle 15810: slice 1 released flow 2e (taken at 15485) while flow 6b had waited since 15464
 
 The unit runs of the search (``make select-order``, 200 such drains at each
 size on ``rrp_slice``) passed older heads at all three sizes.
@@ -46,6 +49,17 @@ hold register: it releases the oldest of four candidates and parks the next
 two. A dropped candidate then has two older ones parked for the two decisions
 it is away. The plan, section Search, gives the rule and the argument.
 
+The top's mutant draw on the new search left one survivor in it: in
+``u_slice1`` the tree candidate ranked second was not parked when a credit
+was left (``second_tree`` held at 0 in the hold register's select), so it was
+dropped with only one older candidate parked. The drains of seed 14 passed
+with it. Those of seed 19 stop it::
+
+  MODEL ERROR at cycle 13884: slice 1 released flow 50 (taken at 13563) while flow 4e had waited since 13545
+
+With them the top's draw gives 28 of 30 and 19 of 20 (was 28 of 30 and 18 of
+20), and the slice's 28 of 30 and 20 of 20. No mutant of the search survives.
+
 The four-way choice of stage 3 lengthened its successor-age paths, so the
 flow table now registers its age step (the compare of the step counter stood
 at the head of those paths), and a successor appended in the same cycle is
@@ -57,7 +71,7 @@ Before and after
 ==============================================  ====================  ====================
 figure                                          32c5421               bc0fa03
 ==============================================  ====================  ====================
-``nearfull``, slice 1 drains at FLOWS = 128     head passed by 28     pass
+``nearfull``, slice 1 drains at FLOWS = 128     head passed by 21     pass
 unit runs, order misses, FLOWS = 128            16 (worst 38 cycles)  0
 unit runs, order misses, FLOWS = 144            21 (worst 26 cycles)  0
 unit runs, order misses, FLOWS = 256            126 (worst 28)        0
