@@ -208,6 +208,25 @@ proc hold_in_region {name boxes instances} {
     puts "$name: [llength $instances] cells in $boxes"
 }
 
+# cells with the cells that their outputs drive, flops left out
+proc with_driven_cells {instances} {
+    set found $instances
+    foreach inst $instances {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {$cell eq $inst || ![$load isInputSignal]} continue
+                if {[string match *DF* [[$cell getMaster] getName]]} continue
+                lappend found $cell
+            }
+        }
+    }
+    lsort -unique $found
+}
+
 proc compare_names {a b} {
     string compare -nocase [$a getName] [$b getName]
 }

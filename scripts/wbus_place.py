@@ -134,6 +134,7 @@ def main():
     try:
         sizes = read_lef_sizes(arguments.lef)
         row_height = settings_value(arguments.settings, "register_row_height")
+        middle_height = settings_value(arguments.settings, "middle_row_height")
         die, row_ys, cells = read_def(arguments.slice_def, lambda name, master:
                                       master == arguments.data_macro or stage_name.match(name))
         _, _, slices = read_def(arguments.top_def, lambda name, master: name in instances)
@@ -152,7 +153,7 @@ def main():
         column = (max(box[2] for box in west), core_low, min(box[0] for box in east), core_high)
         rows = {
             "south": (column[0], core_low, column[2], core_low + row_height),
-            "middle": (column[0], core_middle - row_height / 2, column[2], core_middle + row_height / 2),
+            "middle": (column[0], core_middle - middle_height / 2, column[2], core_middle + middle_height / 2),
             "north": (column[0], core_high - row_height, column[2], core_high),
         }
         stages = {}

@@ -65,7 +65,14 @@ foreach inst $buckets corner {low_west low_east high_west high_east} {
 set link [instances_of $link_master]
 if {[llength $link] != 1} { error "expected 1 $link_master, found [llength $link]" }
 set link_master_obj [[lindex $link 0] getMaster]
-set link_x [snap [expr {($column_left + $column_right - [microns [$link_master_obj getWidth]]) / 2}] $site_width]
+# Its supply comes up through the M5 strap pairs over its M4 stripes. Centred, a change of the slice's width
+# could move it so that its first pair fell on the closed edge below, which halved its vias and took its drop
+# from 4.3 to 6.9 mV, so it keeps one place against the pairs nearest the column's middle.
+set link_centred [expr {($column_left + $column_right - [microns [$link_master_obj getWidth]]) / 2}]
+# the grid centres a pair's first strap m5_offset from the core's edge
+set strap_phase [expr {[microns [[$block getCoreArea] xMin]] + $m5_offset - $m5_width / 2}]
+set link_x [snap [expr {$strap_phase + round(($link_centred + $link_strap_inset - $strap_phase) / $m5_pitch) \
+    * $m5_pitch - $link_strap_inset}] $site_width]
 set link_y [snap [expr {[dict get $stack data_bottom] + $link_store_banks * [dict get $stack bank_pitch] \
     - [microns [$link_master_obj getHeight]] / 2}] 0.048]
 place_macro -macro_name [[lindex $link 0] getName] -location [list $link_x $link_y] -orientation R0 -exact
@@ -158,7 +165,7 @@ set bus_low [expr {$bus_start - 1.0}]
 set bus_high [expr {$bus_end + 1.0}]
 set south [list $core_bottom [expr {$core_bottom + $register_row_height}]]
 set north [list [expr {$core_top - $register_row_height}] $core_top]
-set middle [list [expr {$core_middle - $register_row_height / 2}] [expr {$core_middle + $register_row_height / 2}]]
+set middle [list [expr {$core_middle - $middle_row_height / 2}] [expr {$core_middle + $middle_row_height / 2}]]
 
 proc row_boxes {x_ranges y_range} {
     lassign $y_range y_low y_high
@@ -169,8 +176,10 @@ set sides [list [list [expr {$core_left + $bucket_width + $macro_halo}] $bus_low
 set column [list [list $bus_low $bus_high]]
 hold_in_region ingress_in [row_boxes $sides $south] [instances_named {u_ingress.in_*}]
 hold_in_region release_out [row_boxes $sides $north] [instances_named {u_release.out_*}]
+# The cells that drive the middle stage's bits south stay in its rows, where placement spreads them with the
+# flops. Beside the rows they lined up along one rail, the slice's worst drop.
 hold_in_region wbus_stage1 [row_boxes $column $north] [instances_named {u_wbus.stage1_*}]
-hold_in_region wbus_stage2 [row_boxes $column $middle] [instances_named {u_wbus.stage2_*}]
+hold_in_region wbus_stage2 [row_boxes $column $middle] [with_driven_cells [instances_named {u_wbus.stage2_*}]]
 hold_in_region wbus_stage3 [row_boxes $column $south] [instances_named {u_wbus.stage3_*}]
 
 save_stage 2_macros_pins

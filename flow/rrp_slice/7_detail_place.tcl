@@ -18,6 +18,43 @@ foreach port [get_ports -filter "direction == output"] {
     }
 }
 set_placement_padding -instances $output_buffers -left $port_buffer_padding -right $port_buffer_padding
+
+# write bus stage drivers
+# Each stage flop drives its bit's long wire to the next stage through one cell, and in the virus load all
+# 600 toggle in every cycle. Left alone, legalization lines them up in the one row beside the stage's region,
+# whose rail was the slice's worst drop, so they are padded like the port buffers.
+set stage_drivers {}
+foreach flop [get_cells u_wbus.stage*] {
+    foreach pin [get_pins -of_objects $flop -filter "direction == output"] {
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {![string match *DF* [get_property $cell ref_name]]} {
+                lappend stage_drivers $cell
+            }
+        }
+    }
+}
+set stage_drivers [lsort -unique $stage_drivers]
+puts "padding [llength $stage_drivers] write bus stage drivers"
+set_placement_padding -instances $stage_drivers -left $wbus_driver_padding -right $wbus_driver_padding
+
+# The write bus's port buffers join the rows of the stage that they feed or that feeds them, among whose flops
+# legalization spreads them. Outside, they lined up along the rows next to the stage.
+set block [ord::get_db_block]
+foreach {pattern stage} {wbus_in_* wbus_stage1 wbus_out_* wbus_stage3} {
+    set group [$block findGroup $stage]
+    set joined 0
+    foreach port [get_ports $pattern] {
+        foreach pin [get_pins -of_objects [get_nets [get_full_name $port]]] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                $group addInst [$block findInst [get_full_name $cell]]
+                incr joined
+            }
+        }
+    }
+    puts "$stage: $joined port buffers joined"
+}
 repair_design
 detailed_placement
 

@@ -26,9 +26,13 @@ set tap_distance 25
 # The register rows are 7 um tall. At 6 um the input register rows could not take their hold buffers at
 # FLOWS = 128 and detailed placement fell 36 sites short.
 set register_row_height 7.0
+# the write bus's middle stage shares its rows with the cells that drive its bits south
+set middle_row_height 10.5
 set link_store_banks 4.0
 # the link store's edge up to its M4 obstruction, closed on M5 over its pins
 set link_pin_edge 0.1
+# the link store's first M5 strap pair starts this far inside its west edge, past the closed edge
+set link_strap_inset 0.348
 
 # power grid
 set rail_width 0.018
@@ -53,6 +57,8 @@ set route_rounds 3
 # placement
 # sites of padding on each side of an output port buffer
 set port_buffer_padding 2
+# sites of padding on each side of the cell that a write bus stage flop drives
+set wbus_driver_padding 3
 set place_density 0.72
 
 # scan: the chains of each clock, by scan_in index
