@@ -1,5 +1,5 @@
 # Synthesis of one level at the slow corner: TOP OUT_DIR SDC RTL_FILES..
-# Environment: FLOWS (flows per slice, for either level; the RTL's default if unset), THREADS (4),
+# Environment: FLOWS (flows per slice, the macro RRP_FLOWS for both levels; the RTL's default if unset), THREADS (4),
 # SLICE_LIB (the slice's slow view, top only)
 
 set top [lindex $argv 0]
@@ -61,7 +61,7 @@ set_keep_registers
 # design
 set options [list -top $top]
 if {[info exists ::env(FLOWS)] && $::env(FLOWS) ne ""} {
-    lappend options -parameter FLOWS=$::env(FLOWS)
+    lappend options -define RRP_FLOWS=$::env(FLOWS)
 }
 if {$top ne "rrp_slice"} {
     lappend options -blackbox rrp_slice
@@ -85,26 +85,13 @@ report_self_check > $out/self_check.rpt
 write_register_record $out/registers.tsv
 write_netlist $out/$top.v
 
-# The netlist gives each slice instance, a black box here, the top's FLOWS, which OpenROAD's reader refuses.
-# Take it off, once every instance is seen to carry the value that the slice itself is synthesized at.
+# A hardened slice takes no parameter from the top, and the router's netlist reader refuses a black box that
+# is given one.
 if {$top ne "rrp_slice"} {
-    if {![info exists ::env(FLOWS)] || $::env(FLOWS) eq ""} {
-        error "FLOWS must be given for the top, since the slices are synthesized apart at that value"
-    }
     set netlist [open $out/$top.v]
     set text [read $netlist]
     close $netlist
-    set boxed {rrp_slice #\(\.FLOWS\(32'sh([0-9a-f]+)\)\) }
-    foreach {match value} [regexp -all -inline $boxed $text] {
-        if {[scan $value %x] != $::env(FLOWS)} {
-            error "a slice instance has FLOWS = [scan $value %x], while the slices are built at $::env(FLOWS)"
-        }
-    }
-    regsub -all $boxed $text {rrp_slice } text
     if {[regexp {rrp_slice\s*#} $text]} {
-        error "a slice instance has parameters other than FLOWS"
+        error "a slice instance has parameters"
     }
-    set netlist [open $out/$top.v w]
-    puts -nonewline $netlist $text
-    close $netlist
 }

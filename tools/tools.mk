@@ -16,6 +16,9 @@ simulate_netlist = $(SIMULATE) -nospecify --threads $(THREADS) --build-threads $
 # A bench with its FLOWS parameter set and a fixed seed: TOP, FLOWS and FILES.
 simulate_sized = $(SIMULATE) -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed 1 --top $(1) -G FLOWS=$(2) $(3)
 
+# A bench with both levels at one FLOWS, the macro RRP_FLOWS: TOP FLOWS FILES
+simulate_bench_at = $(SIMULATE) -nospecify --threads $(THREADS) --build-threads $(THREADS) -D RRP_FLOWS=$(2) --top $(1) $(3)
+
 # RTL lint, with the macros and the clock gate cell as black boxes
 LINT = gatesyn lint --rules chip --portable --empty-blackboxes --ours tools/lint_cells.v
 
