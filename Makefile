@@ -10,13 +10,13 @@ RTL := $(sort $(wildcard rtl/*.v))
 MODELS := $(sort $(wildcard macros/*.v))
 PYTHON ?= python3
 
-# Every slice takes the top's FLOWS, and the slice is also synthesized and laid out alone, so both levels are
-# built at the top's default. The slice's own default must be the same, because sign-off checks the slice's
-# netlist against its RTL.
-FLOWS := $(shell sed -n 's/^ *parameter FLOWS = \([0-9][0-9]*\)$$/\1/p' rtl/rrp_top.v)
-slice_flows := $(shell sed -n 's/^ *parameter FLOWS = \([0-9][0-9]*\),$$/\1/p' rtl/rrp_slice.v)
+# The slice is hardened once and placed four times, so both levels are built at one FLOWS: the macro
+# RRP_FLOWS, whose default each of the two files holds. They must agree, because the slice is also synthesized
+# and laid out alone.
+FLOWS := $(shell sed -n 's/^`define RRP_FLOWS \([0-9][0-9]*\)$$/\1/p' rtl/rrp_top.v)
+slice_flows := $(shell sed -n 's/^`define RRP_FLOWS \([0-9][0-9]*\)$$/\1/p' rtl/rrp_slice.v)
 ifneq ($(FLOWS),$(slice_flows))
-$(error FLOWS is '$(FLOWS)' for the top and '$(slice_flows)' in rtl/rrp_slice.v; they must agree)
+$(error RRP_FLOWS is '$(FLOWS)' in rtl/rrp_top.v and '$(slice_flows)' in rtl/rrp_slice.v; they must agree)
 endif
 
 # Stages are redone when the content of an input changes, not its date. Each input has a stamp that holds its

@@ -27,6 +27,10 @@ SLICE_CHAINS   16       scan chains of one slice
 TOP_CHAINS     16       scan chains of the top's own logic (15 on clk, 1 on hclk)
 =============  =======  ==================================================
 
+FLOWS is set for the top and its slices together, by the macro ``RRP_FLOWS``,
+since the slice is hardened once and takes no parameter from the top. A top
+given another FLOWS than its slices does not build.
+
 A flow is named by the 8-bit field ``{logical device[3:0], QoS group[3:0]}``.
 With FLOWS below 256 only logical devices 0 to FLOWS/16-1 exist, and a memory
 controller must never send a completion of another flow. Bucket and counter

@@ -1111,13 +1111,16 @@ Changes after freeze:
   bank select is a one-hot register in place of a binary one. The slice then
   has 75,890 cells after synthesis and is 138.672 um wide (one die step
   more), and its router left 206 violations (``runs/slice_read_chain.rst``).
-* Commit e8a7aca, for a failing test (``make flows-256``, the top at
-  FLOWS = 256): the four slice instances of ``rrp_top`` take the top's FLOWS.
-  They had kept their own default of 128, so at FLOWS = 256 the bucket
-  registers of flows 0x80 to 0xFF read zero and ignored writes and the fill,
-  and completions of those flows were taken and never left. Both levels are
-  now synthesized at the FLOWS of ``rtl/rrp_top.v``, and make stops when
-  ``rtl/rrp_slice.v`` has another default. At FLOWS = 128 the netlists do not
+* The commit after 2d913ba, for a failing test (``make flows-256``, the top
+  at FLOWS = 256): ``rrp_top`` and ``rrp_slice`` both take FLOWS from the
+  macro ``RRP_FLOWS``, and a top given another FLOWS than the macro stops at
+  elaboration. The slices had kept their own default of 128, so at
+  FLOWS = 256 the bucket registers of flows 0x80 to 0xFF read zero and
+  ignored writes and the fill, and completions of those flows were taken and
+  never left. A parameter override on the slice instances, tried first
+  (e8a7aca), fails sign-off's design check of the slice, since a hardened
+  block takes none. Make builds both levels at the macro's value and stops
+  when the two files' defaults differ. At FLOWS = 128 the netlists do not
   change.
 * Commit 71a8313, for two failing tests (bench run ``rst_ahb`` and the
   four-state run ``make settings-cut``): ``rrp_regs`` stages every core-side

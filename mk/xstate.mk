@@ -37,7 +37,7 @@ settings-cut-run:
 
 settings-cut-bad:
 	@mkdir -p $(settings_work)/bad
-	patch -s -o $(settings_work)/bad/rrp_regs.v rtl/rrp_regs.v tests/cases/settings_raw_hresetn.diff
+	patch -s -o - rtl/rrp_regs.v tests/cases/settings_raw_hresetn.diff > $(settings_work)/bad/rrp_regs.v
 	! $(MAKE) --no-print-directory settings-cut-run settings_work=$(settings_work)/bad \
 		SETTINGS_RTL="$(filter-out rtl/rrp_regs.v,$(RTL)) $(settings_work)/bad/rrp_regs.v"
 	grep -q 'a settings request is unknown' $(settings_work)/bad/settings.log

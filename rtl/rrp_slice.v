@@ -3,8 +3,13 @@
 // queued per flow, and the search releases the oldest eligible head toward the
 // crossbar under the flow's allowance. The core is held in reset while rst_n
 // is low or memory BIST runs, and then clears its bucket words before ready.
+// flows per slice, as rrp_top gives them
+`ifndef RRP_FLOWS
+`define RRP_FLOWS 128
+`endif
+
 module rrp_slice #(
-  parameter FLOWS = 128,
+  parameter FLOWS = `RRP_FLOWS,
   parameter ALLOW_BITS = 12,
   parameter XBAR_DEPTH = 6,
   parameter SLICE_CHAINS = 16

@@ -1,7 +1,14 @@
 // Cloverleaf-RRP top: four pacer slices, the crossbar to the host ports,
 // the AHB registers, the refill time base and the per-flow counters.
+
+// Flows per slice, for the top and the hardened slices alike: a hardened
+// block takes no parameter from its parent, so both levels read this macro.
+`ifndef RRP_FLOWS
+`define RRP_FLOWS 128
+`endif
+
 module rrp_top #(
-  parameter FLOWS = 128
+  parameter FLOWS = `RRP_FLOWS
 ) (
   input clk,
   input rst_n,
@@ -193,9 +200,16 @@ module rrp_top #(
   wire [3:0] bkt_ack;
   wire [127:0] bkt_rdata;
 
-  rrp_slice #(
-    .FLOWS(FLOWS)
-  ) u_slice0 (
+  // The slices are built at `RRP_FLOWS, so a top given another FLOWS would
+  // lose the flows that its slices do not have: elaboration stops on the
+  // missing module instead.
+  generate
+    if (FLOWS != `RRP_FLOWS) begin : g_flows_differ
+      rrp_top_flows_differ_from_slices u_stop ();
+    end
+  endgenerate
+
+  rrp_slice u_slice0 (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -233,9 +247,7 @@ module rrp_top #(
     .slice_ready(slice_ready[0])
   );
 
-  rrp_slice #(
-    .FLOWS(FLOWS)
-  ) u_slice1 (
+  rrp_slice u_slice1 (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -273,9 +285,7 @@ module rrp_top #(
     .slice_ready(slice_ready[1])
   );
 
-  rrp_slice #(
-    .FLOWS(FLOWS)
-  ) u_slice2 (
+  rrp_slice u_slice2 (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -313,9 +323,7 @@ module rrp_top #(
     .slice_ready(slice_ready[2])
   );
 
-  rrp_slice #(
-    .FLOWS(FLOWS)
-  ) u_slice3 (
+  rrp_slice u_slice3 (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
