@@ -62,6 +62,15 @@ module rrp_model #(
   localparam longint BIST_SETTLE = 6;
   localparam longint CORE_SETTLE = 200;
 
+  // A head counts against a release only once it has been its flow's head for
+  // the four cycles before the decision. The search decides at most one
+  // release a cycle, so a head whose flow released among the slice's last
+  // four releases may be younger than that. It is left out only while that
+  // release also reached its port at most HEAD_SETTLE_CYCLES before, which
+  // allows for the crossbar queue, so a slice that idled since compares it.
+  localparam longint HEAD_SETTLE_RELEASES = 4;
+  localparam longint HEAD_SETTLE_CYCLES = HEAD_SETTLE_RELEASES + UNSEEN_RELEASES;
+
   // A tick reaches the last word of a bank within one sweep of 64 words plus
   // the read-modify-write pipeline.
   localparam longint REFILL_DELAY = 100;
@@ -92,6 +101,8 @@ module rrp_model #(
   longint accepted [4];
   longint released [4];
   longint flow_released [4][256];
+  longint last_release [4][256];
+  longint last_release_cycle [4][256];
   longint latency_max;
   longint latency_sum;
   longint latency_count;
@@ -201,6 +212,10 @@ module rrp_model #(
       occupancy[s] = 0;
       accepted[s] = 0;
       released[s] = 0;
+      for (int f = 0; f < 256; f++) begin
+        last_release[s][f] = -HEAD_SETTLE_RELEASES;
+        last_release_cycle[s][f] = -HEAD_SETTLE_CYCLES;
+      end
       credit_count[s] = 0;
     end
     clear_buckets();
@@ -537,14 +552,20 @@ module rrp_model #(
     if (check_order && cycle > order_quiet_until && cycle - longint'(head.taken) <= AGE_LIMIT) begin
       check_order_bound(found, flow, longint'(head.taken));
     end
+    last_release[found][flow] = released[found];
+    last_release_cycle[found][flow] = cycle;
   endtask
 
   // Releases of a slice reach the host ports in the order of release, so a
   // head still waiting here was released later. Every other eligibility
-  // condition is common to the slice's flows in the runs that set check_order.
+  // condition is common to the slice's flows in the runs that set check_order,
+  // except the allowance of the word-order drain. There each flow of one bucket
+  // word releases once a tick, and a flow that spent its allowance released
+  // among the slice's last four releases.
   task automatic check_order_bound(input int s, input int flow, input longint taken);
     for (int g = 0; g < 256; g++) begin
-      if (g != flow && waiting[s][g].size() > 0) begin
+      if (g != flow && waiting[s][g].size() > 0 && (released[s] - last_release[s][g] > HEAD_SETTLE_RELEASES ||
+                                                    cycle - last_release_cycle[s][g] > HEAD_SETTLE_CYCLES)) begin
         if (longint'(waiting[s][g][0].taken) + ORDER_SLACK < taken) begin
           fail($sformatf("slice %0d released flow %02h (taken at %0d) while flow %02h had waited since %0d",
                          s, flow, taken, g, waiting[s][g][0].taken));
