@@ -1111,7 +1111,7 @@ Changes after freeze:
   bank select is a one-hot register in place of a binary one. The slice then
   has 75,890 cells after synthesis and is 138.672 um wide (one die step
   more), and its router left 206 violations (``runs/slice_read_chain.rst``).
-* The commit after 2d913ba, for a failing test (``make flows-256``, the top
+* Commit b13bd2b, for a failing test (``make flows-256``, the top
   at FLOWS = 256): ``rrp_top`` and ``rrp_slice`` both take FLOWS from the
   macro ``RRP_FLOWS``, and a top given another FLOWS than the macro stops at
   elaboration. The slices had kept their own default of 128, so at
