@@ -261,8 +261,9 @@ Later findings
        to 642 per mille, so the rule as built costs rate in both runs.
      - A port is now marked busy for a slice only when that slice's FIFO
        head for it was not taken and another completion for it waits behind
-       the head. The two slices release 630 and 751 per mille, and the
-       contended mean rises to 642 (run record "Crossbar port_busy rule").
+       the head. The two slices release 616 and 734 per mille, and the
+       contended mean is 666, on the RTL of b13bd2b (630, 751 and 642 when
+       the rule came in, run record "Crossbar port_busy rule").
      - ``contend``: the shared-port phase records the rates, and the
        backed-up-port phase holds the rule itself (no more than 9 slow
        completions leave in a row while free ones are queued, and after the

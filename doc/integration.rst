@@ -242,9 +242,9 @@ limit (HOST_CREDITS) of at least 4 to take one completion per cycle. The
 reset value of 16 is enough. The host port of a completion is fixed from
 PORT_MAP when it enters the crossbar, so completions already inside keep their
 port after a PORT_MAP write. With every slice spread over all four host ports
-the block releases 636 to 649 completions per 1,000 cycles a slice (642 on
-average), and slices 0 and 1 sharing host port 2 release 630 and 751, in
-the bench's contend run on the RTL of bc6563c. It releases one per cycle a
+the block releases 652 to 673 completions per 1,000 cycles a slice (666 on
+average), and slices 0 and 1 sharing host port 2 release 616 and 734, in
+the bench's contend run on the RTL of b13bd2b. It releases one per cycle a
 slice when each slice's flows map to a host port of their own.
 
 The AHB slave answers with these wait states, counted in hclk cycles at the

@@ -1047,17 +1047,17 @@ Verification
 The testbench is written from the Cloverleaf-RRP interface and checks every
 run against the reference model. The runs and what each covers are listed in
 the Cloverleaf-RRP design review. The figures that this plan records are
-below. The bench figures come from its runs at FLOWS = 128 on the present
-RTL, with the crossbar's ``port_busy`` rule (run record "Crossbar port_busy
-rule") and the search as described under Search.
+below. The bench figures come from its runs at FLOWS = 128 on the RTL of
+b13bd2b, with the crossbar's ``port_busy`` rule (run record "Crossbar
+port_busy rule") and the search as described under Search.
 
 =======================================  ===========  ==================================================
 figure                                   target       result
 =======================================  ===========  ==================================================
 releases per 1,000 cycles, worst slice   1,000        1,000 (``sustained``)
 latency in clk edges                     14 at most   8 (``latency``)
-releases per 1,000 cycles, contended     recorded     CONTEND (``contend``)
-releases per 1,000 cycles, shared port   recorded     SHARED, slices 0 and 1 on port 2 (``contend``)
+releases per 1,000 cycles, contended     recorded     652 to 673 a slice, mean 666 (``contend``)
+releases per 1,000 cycles, shared port   recorded     616 and 734, slices 0 and 1 on port 2 (``contend``)
 release order bound, nearly full         met          met (``nearfull``, unit runs at 128 to 256)
 top strip global-route overflow          none         not recorded yet
 static IR drop, slice and top            1.0%, 1.4%   see the README's target table
