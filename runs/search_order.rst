@@ -57,8 +57,13 @@ with it. Those of seed 19 stop it::
 
   MODEL ERROR at cycle 13884: slice 1 released flow 50 (taken at 13563) while flow 4e had waited since 13545
 
-With them the top's draw gives 28 of 30 and 19 of 20 (was 28 of 30 and 18 of
-20), and the slice's 28 of 30 and 20 of 20. No mutant of the search survives.
+With them the top's draw gave 28 of 30 and 19 of 20 (was 28 of 30 and 18 of
+20), and the slice's 28 of 30 and 20 of 20, on the search's own commit.
+Merged with the AHB block's staged channels (ab164f2), whose settings reach
+the core two or three hclk cycles later, the same drains no longer stop it:
+the top's draw passes with this mutant among its survivors again, and
+``nearfull`` with it applied passes by hand, under the reference model of
+either commit. It has no better test yet.
 
 The four-way choice of stage 3 lengthened its successor-age paths, so the
 flow table now registers its age step (the compare of the step counter stood
