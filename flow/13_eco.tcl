@@ -123,44 +123,85 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     # Repair estimates a long wire well under its extracted load (a BUFx2 on 54 um of M5 in the slice reached
     # 346 ps at its flop against 320), so each buffer or inverter that drives a pin still over its slew limit on
     # the extracted wires is first given at least twice its drive.
-    unset_case_analysis [get_ports scan_en]
-    with_output_to_variable violators {report_check_types -max_slew -violators}
-    set_case_analysis 0 [get_ports scan_en]
+    # A driver that twice the drive still leaves over the limit is raised again, to the strongest of its kind
+    # if need be (the write bus's end bits, 110 um from the middle stage, stayed at 337 ps with an INVx8).
     set upsized {}
     set kept {}
     set clock_nets {}
     foreach clock_net [get_nets -quiet -of_objects [get_pins -quiet -hierarchical */CLK]] {
         lappend clock_nets [$block findNet [get_full_name $clock_net]]
     }
-    foreach line [split $violators \n] {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
-        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-        if {$net eq ""} continue
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set inst [$block findInst [get_full_name [$driver instance]]]
-            set master [[$inst getMaster] getName]
-            if {[[$inst findITerm [get_property $driver lib_pin_name]] getNet] in $clock_nets} continue
-            if {![regexp {^(BUF|INV)x(p?)(\d+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $master -> kind fraction drive suffix]} {
-                continue
-            }
-            if {$fraction ne ""} {
-                set drive 0.5
-            }
-            foreach target $drive_ladder($kind) {
-                regexp {x(\d+)} $target -> strength
-                set stronger [[ord::get_db] findMaster ${target}_$suffix]
-                if {$strength >= 2 * $drive && $stronger ne "NULL"} {
-                    $inst swapMaster $stronger
-                    lappend upsized "[$inst getName] $master ${target}_$suffix"
+    for {set round 0} {$round < 3} {incr round} {
+        unset_case_analysis [get_ports scan_en]
+        with_output_to_variable violators {report_check_types -max_slew -violators}
+        set_case_analysis 0 [get_ports scan_en]
+        set raised 0
+        set seen {}
+        foreach line [split $violators \n] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set inst [$block findInst [get_full_name [$driver instance]]]
+                if {$inst in $seen} continue
+                lappend seen $inst
+                set master [[$inst getMaster] getName]
+                if {[[$inst findITerm [get_property $driver lib_pin_name]] getNet] in $clock_nets} continue
+                if {![regexp {^(BUF|INV)x(p?)(\d+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $master -> kind fraction drive suffix]} {
+                    continue
+                }
+                if {$fraction ne ""} {
+                    set drive 0.5
+                }
+                set chosen ""
+                foreach target $drive_ladder($kind) {
+                    regexp {x(\d+)} $target -> strength
+                    set stronger [[ord::get_db] findMaster ${target}_$suffix]
+                    if {$strength <= $drive || $stronger eq "NULL"} continue
+                    set chosen $stronger
+                    if {$strength >= 2 * $drive} break
+                }
+                if {$chosen ne ""} {
+                    $inst swapMaster $chosen
+                    lappend upsized "[$inst getName] $master [$chosen getName]"
                     lappend kept [get_cells [get_full_name [$driver instance]]] $net
-                    break
+                    incr raised
                 }
             }
         }
+        if {!$raised} break
+    }
+
+    # A pin still over the limit then is the far end of a long two-pin wire, whose resistance a stronger driver
+    # no longer hides (the same end bits read 351 ps with an INVx13), so a buffer halves the wire.
+    unset_case_analysis [get_ports scan_en]
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set_case_analysis 0 [get_ports scan_en]
+    set repeated {}
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+        set load [get_pins -quiet $name]
+        set net [get_nets -quiet -of_objects $load]
+        if {$net eq "" || [$block findNet [get_full_name $net]] in $clock_nets} continue
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1 || [llength [get_pins -quiet -of_objects $net]] != 2} continue
+        set from [[$block findInst [get_full_name [[lindex $drivers 0] instance]]] getLocation]
+        set to [[$block findInst [get_full_name [$load instance]]] getLocation]
+        set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2000.0}] \
+            [expr {([lindex $from 1] + [lindex $to 1]) / 2000.0}]]
+        set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$slew_repeater] 0] -load_pins $load \
+            -location $middle -buffer_name eco_slew -net_name eco_slew]
+        lappend repeated "[get_full_name $load] [get_full_name $buffer] at $middle"
+        lappend kept [get_cells [get_full_name $buffer]] $net [get_nets -of_objects [get_pins -of_objects \
+            [get_cells [get_full_name $buffer]] -filter "direction == output"]]
     }
     set file [open $report a]
     puts $file "drivers upsized for slew: [llength $upsized]"
     foreach entry $upsized {
+        puts $file "  $entry"
+    }
+    puts $file "repeaters for slew: [llength $repeated]"
+    foreach entry $repeated {
         puts $file "  $entry"
     }
     close $file

@@ -84,6 +84,8 @@ set hold_margin 6
 set hold_buffer_percent 20
 # Repair keeps 10% off every slew limit: sign-off's own extraction read slews up to 3% above the flow's.
 set slew_margin 10
+# the buffer that the ECO stage puts halfway along a wire still over its slew limit
+set slew_repeater BUFx4_ASAP7_75t_R
 set port_buffer BUFx4_ASAP7_75t_R
 
 # fill
