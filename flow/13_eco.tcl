@@ -181,6 +181,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     foreach line [split $violators \n] {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
         set load [get_pins -quiet $name]
+        if {$load eq "" || [get_property $load direction] ne "input"} continue
         set net [get_nets -quiet -of_objects $load]
         if {$net eq "" || [$block findNet [get_full_name $net]] in $clock_nets} continue
         set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]

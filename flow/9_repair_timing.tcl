@@ -14,6 +14,9 @@ unset_dont_use $hold_cells
 puts "ports buffered again: [buffer_bare_ports $port_buffer]"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+if {[info exists deal_drivers] && $deal_drivers} {
+    deal_wbus_drivers
+}
 detailed_placement
 optimize_mirroring
 check_placement

@@ -227,6 +227,48 @@ proc with_driven_cells {instances} {
     lsort -unique $found
 }
 
+# write bus stage drivers, dealt out over rows
+# The drivers of the first two stages pull toward the stage below, so legalization and setup repair's cell
+# moves lined them up on the one or two rails nearest it: the middle stage's along the bottom of its rows
+# (11.8 mV, the slice's worst drop) and the first stage's just under its rows (10 mV). They are dealt out over
+# the rows instead, in the order of their bits across the column, the middle stage's over all of its rows and
+# the first stage's over the band below its own. The slice deals them after detailed placement and again
+# after the setup repair behind the clock tree.
+proc deal_over_rows {drivers low high} {
+    set block [ord::get_db_block]
+    set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+    set first [expr {$row_origin + int(ceil(double($low - $row_origin) / $site_height)) * $site_height}]
+    set rows [expr {max(1, ($high - $first) / $site_height)}]
+    set by_x [lsort -integer -index 0 [lmap inst $drivers {list [lindex [$inst getLocation] 0] $inst}]]
+    set k 0
+    foreach entry $by_x {
+        lassign $entry x inst
+        $inst setLocation $x [expr {$first + ($k % $rows) * $site_height}]
+        incr k
+    }
+    return $rows
+}
+
+proc deal_wbus_drivers {} {
+    global first_stage_band
+    set block [ord::get_db_block]
+    foreach {stage flops} {1 {u_wbus.stage1_*} 2 {u_wbus.stage2_*}} {
+        set stage_flops [instances_named $flops]
+        set drivers {}
+        foreach inst [with_driven_cells $stage_flops] {
+            if {$inst ni $stage_flops} { lappend drivers $inst }
+        }
+        set box [lindex [[$block findRegion wbus_stage$stage] getBoundaries] 0]
+        if {$stage == 2} {
+            set rows [deal_over_rows $drivers [$box yMin] [$box yMax]]
+        } else {
+            set rows [deal_over_rows $drivers [expr {[$box yMin] - [dbu $first_stage_band]}] [$box yMin]]
+        }
+        puts "write bus stage $stage: [llength $drivers] drivers dealt over $rows rows"
+    }
+}
+
 proc compare_names {a b} {
     string compare -nocase [$a getName] [$b getName]
 }

@@ -55,6 +55,9 @@ foreach {pattern stage} {wbus_in_* wbus_stage1 wbus_out_* wbus_stage3} {
     }
     puts "$stage: $joined port buffers joined"
 }
+
+# The drivers of the write bus's first two stages are dealt out over rows (deal_wbus_drivers).
+deal_wbus_drivers
 repair_design
 detailed_placement
 

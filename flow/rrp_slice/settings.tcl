@@ -59,6 +59,10 @@ set route_rounds 3
 set port_buffer_padding 2
 # sites of padding on each side of the cell that a write bus stage flop drives
 set wbus_driver_padding 3
+# height of the band under the write bus's first stage over which its drivers are dealt out
+set first_stage_band 4.0
+# the write bus's stage drivers are dealt out over rows again after the repair behind the clock tree
+set deal_drivers 1
 set place_density 0.72
 
 # scan: the chains of each clock, by scan_in index
