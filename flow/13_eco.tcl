@@ -86,6 +86,37 @@ proc trade_port_hold {} {
     close $file
 }
 
+# A pin still over its slew limit after its driver was raised is the far end of a long two-pin wire, whose
+# resistance a stronger driver no longer hides (the write bus's end bits read 351 ps with an INVx13), so a
+# buffer halves the wire. Each entry: load, buffer, place, and the cells and nets to keep out of repair.
+proc repeat_slow_wires {clock_nets} {
+    global slew_repeater
+    set block [ord::get_db_block]
+    unset_case_analysis [get_ports scan_en]
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set_case_analysis 0 [get_ports scan_en]
+    set repeated {}
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+        set load [get_pins -quiet $name]
+        if {$load eq "" || [get_property $load direction] ne "input"} continue
+        set net [get_nets -quiet -of_objects $load]
+        if {$net eq "" || [$block findNet [get_full_name $net]] in $clock_nets} continue
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1 || [llength [get_pins -quiet -of_objects $net]] != 2} continue
+        set from [[$block findInst [get_full_name [[lindex $drivers 0] instance]]] getLocation]
+        set to [[$block findInst [get_full_name [$load instance]]] getLocation]
+        set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2000.0}] \
+            [expr {([lindex $from 1] + [lindex $to 1]) / 2000.0}]]
+        set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$slew_repeater] 0] -load_pins $load \
+            -location $middle -buffer_name eco_slew -net_name eco_slew]
+        set cell [get_cells [get_full_name $buffer]]
+        lappend repeated [list [get_full_name $load] [get_full_name $buffer] at $middle \
+            [list $cell $net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]]
+    }
+    return $repeated
+}
+
 set report $out/13_eco.rpt
 file delete $report
 set file [open $report a]
@@ -172,30 +203,9 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
         if {!$raised} break
     }
 
-    # A pin still over the limit then is the far end of a long two-pin wire, whose resistance a stronger driver
-    # no longer hides (the same end bits read 351 ps with an INVx13), so a buffer halves the wire.
-    unset_case_analysis [get_ports scan_en]
-    with_output_to_variable violators {report_check_types -max_slew -violators}
-    set_case_analysis 0 [get_ports scan_en]
-    set repeated {}
-    foreach line [split $violators \n] {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
-        set load [get_pins -quiet $name]
-        if {$load eq "" || [get_property $load direction] ne "input"} continue
-        set net [get_nets -quiet -of_objects $load]
-        if {$net eq "" || [$block findNet [get_full_name $net]] in $clock_nets} continue
-        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $drivers] != 1 || [llength [get_pins -quiet -of_objects $net]] != 2} continue
-        set from [[$block findInst [get_full_name [[lindex $drivers 0] instance]]] getLocation]
-        set to [[$block findInst [get_full_name [$load instance]]] getLocation]
-        set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2000.0}] \
-            [expr {([lindex $from 1] + [lindex $to 1]) / 2000.0}]]
-        set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$slew_repeater] 0] -load_pins $load \
-            -location $middle -buffer_name eco_slew -net_name eco_slew]
-        lappend repeated "[get_full_name $load] [get_full_name $buffer] at $middle"
-        lappend kept [get_cells [get_full_name $buffer]] $net [get_nets -of_objects [get_pins -of_objects \
-            [get_cells [get_full_name $buffer]] -filter "direction == output"]]
-    }
+    set repeated [repeat_slow_wires $clock_nets]
+    foreach entry $repeated { lappend kept {*}[lindex $entry end] }
+    set repeated [lmap entry $repeated {lrange $entry 0 end-1}]
     set file [open $report a]
     puts $file "drivers upsized for slew: [llength $upsized]"
     foreach entry $upsized {
@@ -310,6 +320,64 @@ write_final
 extract_like_signoff $out/final.def $out/final.spef
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $out/final.spef
+}
+
+# The rerouted wires can leave a pin over its slew limit that was under it before (bit 6 of the write bus's
+# south stage read 344 ps after the ECO of 7585541), so the final wires get one more round of repeaters.
+unset_case_analysis [get_ports scan_en]
+set slews_left [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+if {$slews_left > 0} {
+    set block [ord::get_db_block]
+    set clock_nets {}
+    foreach clock_net [get_nets -quiet -of_objects [get_pins -quiet -hierarchical */CLK]] {
+        lappend clock_nets [$block findNet [get_full_name $clock_net]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set repeated [repeat_slow_wires $clock_nets]
+    detailed_placement
+    check_placement
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    set counts [route_in_rounds $out/13_eco_drc.rpt]
+    filler_placement $fill_masters
+    global_connect
+    check_placement
+    set file [open $report a]
+    puts $file "final wires: $slews_left pins over their slew limit, repeaters: [llength $repeated]"
+    foreach entry $repeated {
+        puts $file "  [lrange $entry 0 end-1]"
+    }
+    puts $file "nets rerouted: [dict size $touched], router violations after each round: $counts"
+    close $file
+    save_stage 13_eco
+    write_final
+    extract_like_signoff $out/final.def $out/final.spef
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $out/final.spef
+    }
 }
 set file [open $report a]
 puts $file "after"
