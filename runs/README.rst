@@ -141,4 +141,14 @@ e85dc18   128    slice, whole     sign-off   +15.8 ps    0     +3.5  0         0
 32c5421   128    slice            synthesis  +5.0 ps     n/a   n/a   n/a       n/a    23,358 um2  search_order.rst
 bc0fa03   128    slice, search    synthesis  +3.8 ps     n/a   n/a   n/a       n/a    23,483 um2  search_order.rst
                  order
+aebbc30   128    slice, ir alone  sign-off   n/a         n/a   n/a   n/a       n/a    n/a         slice_wbus_load.rst
+                 (VDD 1.35%)
+ffa1693   128    slice, whole     sign-off   n/a         n/a   n/a   0         0      n/a         slice_wbus_load.rst
+                 run (VDD 1.69%)
+2d2ebb1   128    slice            ECO        +19.6 ps    0     +7.5  0         0      n/a         slice_wbus_load.rst
+                                                               ps
+2d2ebb1   128    top              ECO        +8.0 ps     0     +6.1  0         0      n/a         top_size.rst
+                                                               ps
+2d2ebb1   128    slice, whole     sign-off   n/a         n/a   n/a   n/a       0      n/a         slice_wbus_load.rst
+                 run (VSS 1.07%)
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================

@@ -47,5 +47,38 @@ vias instead of 88), and its node went from 4.3 to 6.9 mV. The link store now
 keeps the place it had against the pairs (``link_strap_inset``), whatever
 the slice's width.
 
-Result on the build of 2d913ba (the layout of this record's last row) is in
-the README's target table and ``runs/signoff.csv``.
+The trial figures above are wrong for every cell but the write bus's flops,
+the port buffers and the macros: the new search had renamed the netlist's
+cells, so the instance powers of the earlier run fell on other cells. The
+whole run on the build of ffa1693 (the last row's layout with the ECO's
+repeaters) read 1.69% on VDD (11.8 mV at y 117.99, the bottom rail of the
+middle stage's rows) and 1.43% on VSS (10 mV at y 237.6, under the north
+stage): the drivers had gathered on the rails nearest the stage below, inside
+the region as outside it.
+
+With that run's own instance powers, which fit the unchanged netlist:
+
+==============================================================  ===========  ==================
+layout                                                          worst VDD    detailed route
+==============================================================  ===========  ==================
+ffa1693 (sign-off's script, repeated)                           11.82 mV     0 violations
+drivers dealt out over the rows after detailed placement        14.31 mV     0 violations
+  (setup repair behind the clock tree moved them back)
+the same, setup repair told to move no cell                     not run      25,564 violations
+dealt again after the repair behind the clock tree (7585541)    5.39 mV      0 violations
+==============================================================  ===========  ==================
+
+The whole run on the build of 2d2ebb1 (7585541's layout with the final
+repeaters of the ECO stage) reads 0.84% on VDD (5.91 mV at ``_134935_``,
+90.88, 237.33) and 1.07% on VSS (7.48 mV at ``clkbuf_leaf_169_clk``, 84.94,
+237.6), against 1.0%:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1581 s
+           fail drop/VSS: 1.0683 % (at most 1), 7.48 mV at clkbuf_leaf_169_clk (84.942, 237.6)
+
+The middle rows are cleared. The VSS worst is the rail under the north stage,
+where the first stage's drivers are dealt over a band of only 4 um (14 rows)
+among the clock leaf buffers of that band. A wider band is the next step; it
+was not run.
