@@ -97,6 +97,7 @@ global_connect
 
 # scan enable tree
 repair_design_with_scan $slew_margin
+deal_fence_clock_buffers
 detailed_placement
 check_placement
 

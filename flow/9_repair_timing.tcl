@@ -17,6 +17,8 @@ set_dont_use $hold_cells
 if {[info exists deal_drivers] && $deal_drivers} {
     deal_wbus_drivers
 }
+deal_fence_clock_buffers
+deal_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement

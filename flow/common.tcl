@@ -269,6 +269,86 @@ proc deal_wbus_drivers {} {
     }
 }
 
+# Clock buffers of the registers in a fence are legalized into the first row outside it, where they
+# crowded one supply rail (54 leaf buffers on the slice's row under its north fences). Those within
+# fence_clock_band um of a fence's edge, outside it, are dealt out over the rows of that band.
+proc deal_fence_clock_buffers {} {
+    global fence_clock_band
+    if {![info exists fence_clock_band]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set band [dbu $fence_clock_band]
+    set edges {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend edges [list [$box xMin] [$box xMax] [expr {[$box yMin] - $band}] [$box yMin]]
+            lappend edges [list [$box xMin] [$box xMax] [$box yMax] [expr {[$box yMax] + $band}]]
+        }
+    }
+    set groups [lrepeat [llength $edges] {}]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set index 0
+        foreach edge $edges {
+            lassign $edge x0 x1 y0 y1
+            if {$x >= $x0 && $x < $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                lset groups $index [concat [lindex $groups $index] [list $inst]]
+                break
+            }
+            incr index
+        }
+    }
+    set count 0
+    foreach edge $edges group $groups {
+        if {[llength $group] == 0} continue
+        deal_over_rows $group [lindex $edge 2] [lindex $edge 3]
+        incr count [llength $group]
+    }
+    puts "clock buffers beside fences dealt over $fence_clock_band um: $count"
+}
+
+# Port buffers along the north and south edges are dealt out over the rows of a band at each edge. Placed
+# near their pins, they packed the rows nearest the edge at about 1.6 mW a row along the top's width, and those
+# rails carried much of the top's worst drop. port_deal_bands lists, for the north and the south edge, the
+# band's height in um from the core's edge.
+proc deal_port_buffers {} {
+    global port_deal_bands
+    if {![info exists port_deal_bands]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    lassign $port_deal_bands north south
+    set bands [list [list [expr {[$core yMax] - [dbu $north]}] [$core yMax]] \
+        [list [$core yMin] [expr {[$core yMin] + [dbu $south]}]]]
+    set groups {{} {}}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set inst [[lindex $iterms 0] getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set index 0
+        foreach band $bands {
+            if {[$box yMin] >= [lindex $band 0] && [$box yMax] <= [lindex $band 1]} {
+                lset groups $index [concat [lindex $groups $index] [list $inst]]
+                break
+            }
+            incr index
+        }
+    }
+    foreach band $bands group $groups side {north south} {
+        if {[llength $group] == 0} continue
+        set rows [deal_over_rows $group {*}$band]
+        puts "$side port buffers: [llength $group] dealt over $rows rows"
+    }
+}
+
 proc compare_names {a b} {
     string compare -nocase [$a getName] [$b getName]
 }

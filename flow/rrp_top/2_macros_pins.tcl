@@ -27,7 +27,15 @@ set counters [instances_of $counter_master]
 if {[llength $counters] != 4} { error "expected 4 $counter_master, found [llength $counters]" }
 set counter_width [microns [[[lindex $counters 0] getMaster] getWidth]]
 set counter_height [microns [[[lindex $counters 0] getMaster] getHeight]]
-set counter_y [expr {floor(($die_height - $core_margin - $counter_height) / 0.048) * 0.048}]
+# A counter macro draws about 8 mW at the virus load. At the die's corners, tucked under the north edge, two
+# of them stood 45 um from the nearest bump of one supply and were the top's worst nodes. So each macro stands
+# midway between the two bump rows nearest to the strip's middle, one of each supply, and is moved from its
+# slice's outer end toward the nearest bump column by whole M5 strap pitches: the straps then cross its pin
+# edge as they did at the outer end, where it routed clean. At other phases the router left about 300
+# violations at each macro's pins.
+set strip_middle [expr {($die_height + [microns [lindex [[lindex $slices 0] getLocation] 1]] + $slice_height) / 2}]
+set counter_y [expr {round($strip_middle / $bump_pitch) * $bump_pitch - $counter_height / 2}]
+set counter_y [expr {floor($counter_y / 0.048) * 0.048}]
 set site_width 0.054
 foreach inst $counters {
     regexp {(\d+)} [$inst getName] -> index
@@ -39,6 +47,10 @@ foreach inst $counters {
         set x [expr {floor(($slice_x + $slice_width - 2.16 - $counter_width) / $site_width) * $site_width}]
         set orientation R0
     }
+    set end [expr {$x + $counter_width / 2}]
+    set column [expr {(round($end / $bump_pitch - 0.5) + 0.5) * $bump_pitch}]
+    set strap_pitch [dict get $m5_straps -pitch]
+    set x [expr {$x + round(($column - $end) / $strap_pitch) * $strap_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $counter_y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }

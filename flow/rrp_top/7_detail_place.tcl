@@ -24,6 +24,7 @@ foreach {direction side} {input input output output} {
 puts "port buffers padded: [llength $port_buffers]"
 set_placement_padding -instances $port_buffers -left $port_buffer_padding -right $port_buffer_padding
 repair_design
+deal_port_buffers
 detailed_placement
 
 estimate_parasitics -placement

@@ -26,7 +26,9 @@ set rail_pitch 0.54
 # and a drop estimate of the first placement fell from 4.4% to 3.6% with them, hot spots included.
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m7_straps {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0}
+# M7 straps stand at twice the slice's density, at the layer's widest strap: the top's drop was mostly lateral,
+# over the mesh between bumps, and M7 carries little signal (5% of its tracks at global route).
+set m7_straps {-width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0}
 # M8 and M9 carry only power, so they are as dense as the deck lets them be: 1 um of space between long
 # edges, and under its 2 um maximum width. A 16 um pad then covers three or four straps of its net.
 set m8_straps {-width 1.44 -spacing 1.06 -pitch 5.0 -offset 2.0}
@@ -44,6 +46,8 @@ set route_rounds 3
 # placement
 # sites of padding on each side of a port buffer
 set port_buffer_padding 2
+# port buffers are dealt out over bands of this height in um at the north and the south edge (deal_port_buffers)
+set port_deal_bands {4.32 2.7}
 set place_density 0.55
 
 # scan: the chains of each clock, by scan_in index; the slices' chains pass through their own ports
