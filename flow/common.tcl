@@ -270,20 +270,37 @@ proc deal_wbus_drivers {} {
 }
 
 # Clock buffers of the registers in a fence are legalized into the first row outside it, where they
-# crowded one supply rail (54 leaf buffers on the slice's row under its north fences). Those within
-# fence_clock_band um of a fence's edge, outside it, are dealt out over the rows of that band.
+# crowded one supply rail (54 leaf buffers on the slice's row under its north fences). Those outside a fence
+# and within fence_clock_offset plus fence_clock_band um of its edge are dealt out over the rows of a band
+# fence_clock_band um high that begins fence_clock_offset um from the edge, past the band where the
+# write bus's first-stage drivers are dealt.
 proc deal_fence_clock_buffers {} {
-    global fence_clock_band
+    global fence_clock_band fence_clock_offset
     if {![info exists fence_clock_band]} {
         return
     }
     set block [ord::get_db_block]
     set band [dbu $fence_clock_band]
+    set offset [dbu $fence_clock_offset]
     set edges {}
+    set targets {}
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
-            lappend edges [list [$box xMin] [$box xMax] [expr {[$box yMin] - $band}] [$box yMin]]
-            lappend edges [list [$box xMin] [$box xMax] [$box yMax] [expr {[$box yMax] + $band}]]
+            lappend edges [list [$box xMin] [$box xMax] [expr {[$box yMin] - $offset - $band}] [$box yMin]]
+            lappend targets [list [expr {[$box yMin] - $offset - $band}] [expr {[$box yMin] - $offset}]]
+            lappend edges [list [$box xMin] [$box xMax] [$box yMax] [expr {[$box yMax] + $offset + $band}]]
+            lappend targets [list [expr {[$box yMax] + $offset}] [expr {[$box yMax] + $offset + $band}]]
+        }
+    }
+    # A buffer whose place in the band would fall on a macro or its halo stays where it is: the legalizer
+    # would put it in the first row past the macro, among the others.
+    set macros {}
+    set halo [dbu 1.0]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
         }
     }
     set groups [lrepeat [llength $edges] {}]
@@ -292,22 +309,32 @@ proc deal_fence_clock_buffers {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set index 0
-        foreach edge $edges {
+        foreach edge $edges target $targets {
             lassign $edge x0 x1 y0 y1
             if {$x >= $x0 && $x < $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-                lset groups $index [concat [lindex $groups $index] [list $inst]]
+                lassign $target t0 t1
+                set blocked 0
+                foreach macro $macros {
+                    lassign $macro m0 n0 m1 n1
+                    if {[$box xMax] > $m0 && [$box xMin] < $m1 && $t1 > $n0 && $t0 < $n1} {
+                        set blocked 1
+                    }
+                }
+                if {!$blocked} {
+                    lset groups $index [concat [lindex $groups $index] [list $inst]]
+                }
                 break
             }
             incr index
         }
     }
     set count 0
-    foreach edge $edges group $groups {
+    foreach target $targets group $groups {
         if {[llength $group] == 0} continue
-        deal_over_rows $group [lindex $edge 2] [lindex $edge 3]
+        deal_over_rows $group {*}$target
         incr count [llength $group]
     }
-    puts "clock buffers beside fences dealt over $fence_clock_band um: $count"
+    puts "clock buffers beside fences dealt over $fence_clock_band um, $fence_clock_offset um off: $count"
 }
 
 # Port buffers along the north and south edges are dealt out over the rows of a band at each edge. Placed

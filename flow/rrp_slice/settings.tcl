@@ -60,11 +60,14 @@ set port_buffer_padding 2
 # sites of padding on each side of the cell that a write bus stage flop drives
 set wbus_driver_padding 3
 # height of the band under the write bus's first stage over which its drivers are dealt out
-# Over 4 um, the band's rows drew about 100 uW a row along 20 um, and its top rail was the slice's worst VSS
-# node: 8 um halves that.
-set first_stage_band 8.0
-# clock buffers beside a fence are dealt out over this many um outside it (deal_fence_clock_buffers)
+# At 8 um, repair put a buffer between each far driver and its flop, and legalization lined 66 of them up
+# in the fence's first row over 20 um: VDD's worst node (1.15%).
+set first_stage_band 4.0
+# clock buffers beside a fence are dealt out over a band of fence_clock_band um that begins
+# fence_clock_offset um outside it (deal_fence_clock_buffers). Dealt next to the fence, they loaded the
+# first-stage drivers' rows, and VDD's worst node moved there (1.04% in a trial solve).
 set fence_clock_band 2.7
+set fence_clock_offset 4.0
 # the write bus's stage drivers are dealt out over rows again after the repair behind the clock tree
 set deal_drivers 1
 set place_density 0.72

@@ -47,7 +47,7 @@ set route_rounds 3
 # sites of padding on each side of a port buffer
 set port_buffer_padding 2
 # port buffers are dealt out over bands of this height in um at the north and the south edge (deal_port_buffers)
-set port_deal_bands {4.32 2.7}
+set port_deal_bands {6.48 2.7}
 set place_density 0.55
 
 # scan: the chains of each clock, by scan_in index; the slices' chains pass through their own ports
