@@ -124,7 +124,11 @@ puts $file "before"
 close $file
 report_corners $report $tree_clocks {SS FF}
 
-# A setup slack under the level's margin counts as a miss, and the repair keeps that margin.
+# A setup slack under the level's margin counts as a miss, and the repair keeps that margin. A level may set
+# a margin of its own for this stage (eco_setup_margin).
+if {[info exists eco_setup_margin]} {
+    set setup_margin $eco_setup_margin
+}
 set worst_setup [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack_scene $scene max}]]
 set misses [dict create setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]]
 dict set misses setup_margin [expr {$worst_setup * 1e12 < $setup_margin}]

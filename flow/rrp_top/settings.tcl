@@ -71,6 +71,10 @@ set memory_clock_buffer BUFx16f_ASAP7_75t_L
 # ECO stage reads it as sign-off does, within 0.1 ps on paths between registers.
 set setup_margin 5
 set hold_margin 6
+# The slices' paths to the top's output ports read about 7 ps worse in flat timing than over the slice's
+# timing view (wbus1_out_data[338]: +6.4 ps in this stage, -0.4 ps flat, on the build of 93c219c), so the
+# ECO stage keeps 12 ps of setup.
+set eco_setup_margin 12
 # Correlation margin. The input budgets count from the register nearest the mean clock arrival (midway between
 # early and late), and on the extracted top 395 registers lie within 0.1 ps of that mean at SS, about as far as
 # the two timers differ. The two pick different ones, whose early and late arrivals differ by a few ps, so the
