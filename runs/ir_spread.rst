@@ -35,14 +35,28 @@ one. Along x 75 to 95 um, the two rows on the VSS rail at y 237.6 um drew
 145.6 and 208.6 uW (104 uW of it leaf buffers), against 150 to 190 uW on the
 other rails of the driver band.
 
-``deal_fence_clock_buffers`` now deals the clock buffers within 2.7 um of a
-fence over that band's rows (145 buffers), after the tree and again after
-the repair behind it.
+``deal_fence_clock_buffers`` now deals those clock buffers over the rows of
+a band beside each fence, after the tree and again after the repair behind
+it. Four layouts led to its settings, the last being the design; trial
+figures are VSS and VDD.
 
-With that, the first stage's driver band was also widened from 4 to 8 um
-(build of 95e5068). The trial on it, with the powers of the 2d2ebb1 run,
+* Buffers dealt over 2.7 um next to the fence, and the first stage's driver
+  band widened from 4 to 8 um (build of 95e5068): see the whole run below.
+* The same deal with the driver band at 4 um: 0.96% and 1.04%. The clock
+  buffers now loaded the drivers' rows.
+* Buffers dealt over a 2.7 um band 4 um off the fence, past the drivers'
+  band: 1.00% and 0.77%. Over the link store the band fell on the macro,
+  and the legalizer moved those buffers into the first row past it, with
+  the clock's trunk buffers: 240 uW along 16 um.
+* As the last, a buffer whose place in the band would fall on a macro or
+  its halo staying where it was (build of 93c219c): 0.78% and 0.77%, and
+  0.79% and 0.77% with each of the 2,208 cells whose names the run's power
+  list lacks (repair's and the ECO's buffers) given the mean power of its
+  master. Its ECO stage reads setup +36.7 ps at SS and hold +7.3 ps at FF.
+
+On the build of 95e5068, the trial, with the powers of the 2d2ebb1 run,
 read 0.75% on VSS and 0.77% on VDD. Sign-off's whole run on that build was
-stopped once its IR check had failed (20 checks passing by then, routing,
+stopped once its IR check had failed (21 checks passing by then, routing,
 slack, LVS and DRC among them, and gate runs open on the listed miss of
 ``rst_core``):
 
@@ -54,8 +68,7 @@ slack, LVS and DRC among them, and gate runs open on the listed miss of
 VSS read 0.86%. With the drivers up to 8 um from their flops, repair had put
 a ``BUFx2`` between each flop and its driver, and legalization had lined 66
 of them up in the north fence's first row, 333 uW over 20 um. Their names
-were new, so the trial had given them no power. The band went back to 4 um,
-keeping the clock buffers' deal (results below).
+were new, so the trial had given them no power. The band went back to 4 um.
 
 Top
 ---
