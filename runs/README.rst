@@ -151,4 +151,14 @@ ffa1693   128    slice, whole     sign-off   n/a         n/a   n/a   0         0
                                                                ps
 2d2ebb1   128    slice, whole     sign-off   n/a         n/a   n/a   n/a       0      n/a         slice_wbus_load.rst
                  run (VSS 1.07%)
+95e5068   128    slice, whole     sign-off   n/a         n/a   n/a   n/a       0      n/a         ir_spread.rst
+                 run (VDD 1.15%)
+95e5068   128    top              ECO        +3.4 ps     0     +3.2  0         0      n/a         ir_spread.rst
+                                                               ps
+93c219c   128    slice            ECO        +36.7 ps    0     +7.3  0         0      n/a         ir_spread.rst
+                                                               ps
+1146963   128    top              ECO        +10.4 ps    0     +4.0  0         0      n/a         ir_spread.rst
+                                                               ps
+1146963   128    slice, whole     sign-off   n/a         n/a   n/a   n/a       0      n/a         ir_spread.rst
+                 run (VDD 0.77%)
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================

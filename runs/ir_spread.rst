@@ -114,3 +114,29 @@ at 2.7 um, port buffers over 24 rows at the north edge and 10 at the south,
 and the counter macros between bump rows. Its hot spots are the north edge's
 input buffers (about 8.7 mV). These trial figures rest on the macros'
 typical-only views and are estimates.
+
+Whole runs on the build of 1146963
+----------------------------------
+
+Commit 1146963 gave the top's ECO stage a setup margin of its own (12 ps):
+flat timing on the layout before it missed setup by 0.4 ps on the paths
+from slice 1's write bus stage 3 to ``wbus1_out_data``, which the stage had
+read at +6.4 ps over the slice's timing view. The top's ECO stage and views
+were run again with the commands of ``make views``; the slice's layout and
+the top's stages before the ECO are those of 93c219c, whose scripts differ
+only in that margin. The ECO stage then read setup +10.4 ps at SS and hold
++4.0 ps at FF, with no router violation, and flat timing passed (setup
++10.6 ps, hold +1.1 ps on ``mc0_valid`` into slice 0).
+
+The slice's whole run (``--record``, 8 jobs, 38 minutes):
+
+::
+
+    PASS  ir           2 of 2 items passed, 1703 s
+    SIGNOFF OPEN rrp_slice (not signed off): 26 passed; open: gatesim, goals; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+VDD reads 0.77% and VSS 0.80% against 1.0%, as the trial had given. The
+worst nodes are now the bucket banks (5.39 mV) and, on VSS, the clock's
+root buffer at the north end of the link store (5.58 mV). Setup is +36.7 ps
+at SS and hold +7.3 ps at FF; power 153.6 mW.
