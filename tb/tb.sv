@@ -924,6 +924,7 @@ module tb;
     $display("shared host port, release rate per mille: slice 0 %0d, slice 1 %0d", per_mille[0], per_mille[1]);
     drain(1500);
     backed_up_ports();
+    busy_port_credits();
     read_all_counts();
   endtask
 
@@ -1035,6 +1036,65 @@ module tb;
     wait_cycles(40);
   endtask
 
+  // A port marked busy must not stop a slice from spending its credits on
+  // flows toward another port. Port 1 may take one completion and gets no
+  // credit back. Slice s sends it completions of logical device 1, so the
+  // second waits at the FIFO head with the third behind it and port 1 is
+  // busy for the slice. Then completions of logical device 0 arrive, whose
+  // port 0 is free. The slice must fill its FIFO with them, so it has
+  // released the one that port 1 took and XBAR_DEPTH more, which COUNT shows.
+  localparam int XBAR_DEPTH = 6;
+  localparam int BUSY_AHEAD = 3;
+  localparam int FREE_BEHIND = 8;
+
+  task automatic busy_port_credits();
+    logic [31:0] value;
+    longint released_start;
+    longint released_end;
+    logic [7:0] busy_flow;
+    logic [7:0] free_flow [4];
+    busy_flow = 8'h13;
+    free_flow = '{8'h02, 8'h05, 8'h0B, 8'h0E};
+    ahb_write(ADDR_CREDITS, 32'h1010_0110);
+    wait_cycles(40);
+    for (int s = 0; s < 4; s++) begin
+      released_start = 0;
+      ahb_read(count_addr(s, busy_flow), value);
+      released_start = released_start + value;
+      foreach (free_flow[i]) begin
+        ahb_read(count_addr(s, free_flow[i]), value);
+        released_start = released_start + value;
+      end
+
+      credits(1, 2, 0, 1'b1);
+      repeat (BUSY_AHEAD) script[s].push_back(busy_flow);
+      traffic(s, TRAFFIC_SCRIPT, 100);
+      wait_cycles(60);
+      for (int i = 0; i < FREE_BEHIND; i++) begin
+        script[s].push_back(free_flow[i % 4]);
+      end
+      wait_cycles(100);
+
+      released_end = 0;
+      ahb_read(count_addr(s, busy_flow), value);
+      released_end = released_end + value;
+      foreach (free_flow[i]) begin
+        ahb_read(count_addr(s, free_flow[i]), value);
+        released_end = released_end + value;
+      end
+      $display("busy port 1, slice %0d: %0d completions released while port 1 took one", s, released_end - released_start);
+      if (released_end - released_start != 1 + XBAR_DEPTH) begin
+        bench_fail($sformatf("slice %0d released %0d completions with port 1 busy and port 0 free, %0d expected",
+                             s, released_end - released_start, 1 + XBAR_DEPTH));
+      end
+
+      credits(1, 2, 0, 1'b0);
+      drain(200);
+    end
+    ahb_write(ADDR_CREDITS, 32'h1010_1010);
+    wait_cycles(40);
+  endtask
+
   // A fixed sequence for the nearfull run, so that its release order is the
   // same in every simulator and from every seed
   logic [31:0] mix;
@@ -1049,10 +1109,13 @@ module tb;
   localparam int AGED_HOLD = 1700;
   localparam int HOT_DRAINS = 8;
   localparam logic [31:0] HOT_SEED = 32'd19;
+  localparam int SPACED_ROUNDS = 2;
+  localparam int SPACED_COUNT = 236;
+  localparam int SPACED_IDLE = 25;
 
   task automatic run_nearfull();
     logic ready_dropped;
-    run_cycles = 20000;
+    run_cycles = 24000;
     mix = 32'd1;
     setup(128, MAP_DEFAULT, 32'h0202_0202);
 
@@ -1137,6 +1200,16 @@ module tb;
     ahb_write(ADDR_CTRL, 32'd1);
     drain(600);
 
+    // A full buffer over the 32 flows of each slice in turn, taken with idle
+    // cycles at random, so that every successor is taken one turn and a
+    // random number of cycles after its predecessor. Each slice gets its own
+    // gaps. It must still drain oldest first.
+    for (int round = 0; round < SPACED_ROUNDS; round++) begin
+      spaced_fill();
+      ahb_write(ADDR_CTRL, 32'd1);
+      drain(600);
+    end
+
     // Drains of slice 1 alone with every logical device on host port 0, each
     // of 240 to 254 completions queued over about 300 cycles while pacing is
     // off, most of them on a few hot flows. A group's oldest flow that loses
@@ -1151,6 +1224,27 @@ module tb;
     ahb_write(ADDR_PERIOD, 32'd128);
     ahb_write(ADDR_PORT_MAP, MAP_DEFAULT);
     check_order = 1'b0;
+  endtask
+
+  task automatic spaced_fill();
+    int turn [4];
+    ahb_write(ADDR_CTRL, 32'd0);
+    wait_cycles(40);
+    traffic_all(TRAFFIC_SCRIPT, 100);
+    turn = '{0, 0, 0, 0};
+    while (turn[0] + turn[1] + turn[2] + turn[3] < 4 * SPACED_COUNT) begin
+      for (int s = 0; s < 4; s++) begin
+        if (turn[s] < SPACED_COUNT && mix_next() % 100 >= SPACED_IDLE) begin
+          script[s].push_back(flow_list[s][turn[s] % flow_list[s].size()]);
+          turn[s] = turn[s] + 1;
+        end
+      end
+      @(posedge clk);
+    end
+    while (script[0].size() + script[1].size() + script[2].size() + script[3].size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
   endtask
 
   task automatic hot_drain();
