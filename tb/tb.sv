@@ -1112,10 +1112,15 @@ module tb;
   localparam int SPACED_ROUNDS = 2;
   localparam int SPACED_COUNT = 236;
   localparam int SPACED_IDLE = 25;
+  localparam int GAP_DRAINS = 3;
+  localparam int GAP_COUNT = 236;
+  localparam int GAP_HOT_SHARE = 40;
+  localparam int GAP_CHANCE = 8;
+  localparam int GAP_MIN = 20;
 
   task automatic run_nearfull();
     logic ready_dropped;
-    run_cycles = 24000;
+    run_cycles = 28000;
     mix = 32'd1;
     setup(128, MAP_DEFAULT, 32'h0202_0202);
 
@@ -1223,7 +1228,59 @@ module tb;
     end
     ahb_write(ADDR_PERIOD, 32'd128);
     ahb_write(ADDR_PORT_MAP, MAP_DEFAULT);
+
+    // Drains of every slice on its own port, most completions on two hot
+    // flows, taken with idle stretches of 20 to 39 cycles, so that the heads
+    // on either side of a stretch are more than 16 cycles apart. The last
+    // heads before a stretch must leave ahead of those after it.
+    credits_all(2, 0, 1'b0);
+    wait_cycles(40);
+    for (int round = 0; round < GAP_DRAINS; round++) begin
+      gapped_fill();
+      ahb_write(ADDR_CTRL, 32'd1);
+      drain(600);
+    end
     check_order = 1'b0;
+  endtask
+
+  task automatic gapped_fill();
+    int queued [4];
+    int idle [4];
+    logic [7:0] hot [4][2];
+    ahb_write(ADDR_CTRL, 32'd0);
+    wait_cycles(40);
+    for (int s = 0; s < 4; s++) begin
+      own_flows(s, MAP_DEFAULT, 16'hFFFF);
+      queued[s] = 0;
+      idle[s] = 0;
+      hot[s][0] = flow_list[s][mix_next() % flow_list[s].size()];
+      hot[s][1] = flow_list[s][mix_next() % flow_list[s].size()];
+    end
+    traffic_all(TRAFFIC_SCRIPT, 100);
+    while (queued[0] + queued[1] + queued[2] + queued[3] < 4 * GAP_COUNT) begin
+      for (int s = 0; s < 4; s++) begin
+        if (idle[s] > 0) begin
+          idle[s] = idle[s] - 1;
+        end
+        else if (queued[s] < GAP_COUNT) begin
+          if (mix_next() % 100 < GAP_HOT_SHARE) begin
+            script[s].push_back(hot[s][mix_next() % 2]);
+          end
+          else begin
+            script[s].push_back(flow_list[s][mix_next() % flow_list[s].size()]);
+          end
+          queued[s] = queued[s] + 1;
+          if (mix_next() % 100 < GAP_CHANCE) begin
+            idle[s] = GAP_MIN + mix_next() % GAP_MIN;
+          end
+        end
+      end
+      @(posedge clk);
+    end
+    while (script[0].size() + script[1].size() + script[2].size() + script[3].size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
   endtask
 
   task automatic spaced_fill();
