@@ -1,0 +1,20 @@
+# Bad cases of the testbench's busy-port, spaced and gapped drain checks, on patched copies of the RTL
+
+bench_bad_work = $(BUILD)/w_bench_bad
+
+.PHONY: bench-bad
+
+# NAME RUN MESSAGE: tests/cases/bench_NAME.diff must end run RUN with BENCH FAIL and MESSAGE
+define bench_bad_case
+	rm -rf $(bench_bad_work)/$(1) && mkdir -p $(bench_bad_work)/$(1)/rtl && cp $(RTL) $(bench_bad_work)/$(1)/rtl/
+	patch -s -d $(bench_bad_work)/$(1)/rtl < tests/cases/bench_$(1).diff
+	$(call simulate_bench,tb,$(MODELS) $(xstate_cells) $(addprefix $(bench_bad_work)/$(1)/,$(RTL)) model/rrp_model.sv tb/tb.sv) \
+		+test=$(2) > $(bench_bad_work)/$(1)/bench.log 2>&1; grep -E '^(BENCH|MODEL ERROR)' $(bench_bad_work)/$(1)/bench.log | head -3
+	grep -q '^BENCH FAIL' $(bench_bad_work)/$(1)/bench.log
+	grep -q '$(3)' $(bench_bad_work)/$(1)/bench.log
+endef
+
+bench-bad:
+	$(call bench_bad_case,busy_neighbour,contend,released 3 completions with port 1 busy and port 0 free)
+	$(call bench_bad_case,successor_parity,nearfull,while flow .* had waited since)
+	$(call bench_bad_case,second_dropped,nearfull,while flow .* had waited since)
