@@ -166,3 +166,150 @@ four survivors. The proofs cover functional mode only (``scan_en`` low for
 mutant 13). Neither the whole-design proof for mutant 99 nor a memory-level
 proof for mutant 10 was run. No bench phase was added, since none of the
 four changes an output in a reachable state.
+
+Slice survivors 26 and 107: two bench phases
+---------------------------------------------
+
+On the present RTL the slice's draw (``signoff run signoff/rrp_slice.toml
+--only mutants -j 3``, default seed) left two more survivors beside 10 and
+13, both in the search's state, and both change what the ports show::
+
+  survivor 26 (all): rtl/rrp_select.v:249: u_select.tree_flow[4] stuck at 1 as the condition of
+    'group_ok_all[tree_flow[7:4]]', in the logic of u_select.tree_eligible (Yosys's $bmux, pin S, bit 0 of 4)
+  survivor 107 (control): rtl/rrp_flow_table.v:196: u_flow_table.next_stepped[391] inverted in
+    'next_age[8*e+7:8*e] <= 8'd0;', in the logic of u_flow_table.next_age (Yosys's $mux, pin A, bit 7 of 8)
+
+Mutant 26 makes stage 3 judge the tree candidate of an even logical device
+by the busy state of the odd device next to it. The interface makes a flow
+eligible when the port that PORT_MAP gives its own device is not in
+``port_busy``, and a slice with a crossbar credit must release while any
+flow is eligible. So with device 1's port busy and device 0's port free,
+the slice must keep sending device 0's completions into its FIFO, behind
+the waiting head. The mutant drops every tree candidate of device 0
+instead, and none of its flows leaves while the mark stays. Stage 1 masks
+by the right device, so the mutant shows only while a port stays busy and
+the slice still has credits. In the contend run's backed-up phase the FIFO
+was always full behind the slow head while the mark was up, so no run came
+near it.
+
+The contend run now has a phase for it, after the backed-up ports. Port 1
+may take one completion (HOST_CREDITS 1) and gets no credit back. Each
+slice in turn sends it three completions of flow 0x13, so the second waits
+at the FIFO head with the third behind it, and 60 cycles later eight
+completions of four flows of device 0 toward free port 0. The slice must
+fill its FIFO, so COUNT over these flows must grow by the one completion
+that port 1 took and XBAR_DEPTH (6) more. Every slice gives 7. With the
+mutant::
+
+  busy port 1, slice 0: 3 completions released while port 1 took one
+  BENCH ERROR at cycle 6690: slice 0 released 3 completions with port 1 busy and port 0 free, 7 expected
+
+Mutant 107 inverts bit 7 of the successor age of entry 48 at every edge
+where the entry is not being appended to. The age of the entry's successor
+then alternates between the right value and one 128 steps (1,024 cycles)
+older, so a successor looked up an odd number of edges after it was
+appended is released right after its predecessor, ahead of older heads. The
+ingress writes the lowest free entry of a bank, so entry 48 is in use only
+in a nearly full buffer. A probe of the unchanged RTL found it released
+with a successor under the order check 20 times in the runs of 93c219c, 12
+of them in the phases of ``nearfull`` over the 32 flows of every slice,
+whose four slices run the same turns in the same cycles, so that they are
+three cases. None of them was caught.
+
+``nearfull`` now drains, twice, a buffer of 236 completions over the 32
+flows of each slice in turn, taken with a quarter of the cycles idle at
+random and with each slice's own gaps. Every successor is then taken one
+turn and a random number of cycles after its predecessor, and the heads
+left in that turn are older by more than the bound. With the mutant, three
+of the four slices fail in the first drain::
+
+  MODEL ERROR at cycle 12755: slice 0 released flow 00 (taken at 12500) while flow 01 had waited since 12450
+  MODEL ERROR at cycle 12755: slice 1 released flow 10 (taken at 12494) while flow 11 had waited since 12450
+  MODEL ERROR at cycle 12756: slice 3 released flow 30 (taken at 12499) while flow 31 had waited since 12458
+
+The draw after the change (commit d93de87; a draw on 9dd1598, before the
+gapped drains below, gave the same)::
+
+  PASS  mutants      2 of 2 items passed, 241 s
+          note: survivor 10 (all): rtl/rrp_mem_rf64x64.v:31: u_bucket.g_bank[3].u_mem.bist_hit inverted
+          note: survivor 13 (all): rtl/rrp_data_store.v:85: u_data_store.read_select[1] stuck at 1 in ...
+
+==============================  ===============================  ===============================
+slice draw, default seed        bench of 93c219c                 bench of d93de87
+==============================  ===============================  ===============================
+all mutants                     27 of 30 (90%)                   28 of 30 (93%)
+control                         19 of 20 (95%)                   20 of 20 (100%)
+survivors                       10, 13, 26, 107                  10, 13
+caught by                       --                               26 by ``contend``, 107 by
+                                                                 ``nearfull``
+``contend``, clk cycles         23,059                           25,271
+``nearfull``, clk cycles        17,603                           23,103
+==============================  ===============================  ===============================
+
+Sign-off's bench check passes on d93de87 at both levels (slice 15 of 15
+items, top 16 of 16). The watchdog of ``nearfull`` went from 20,000 to
+28,000 cycles for its longer drains. The rates of ``sustained`` and
+``contend`` are unchanged, since the new phases come after their windows.
+The bad cases ``tests/cases/bench_busy_neighbour.diff`` and
+``tests/cases/bench_successor_parity.diff`` write the two mutants as RTL
+patches, and ``make bench-bad`` runs them.
+
+The search's ``second_tree`` survivor
+-------------------------------------
+
+The top's draw had kept a third mutant of the search: with a credit left,
+stage 3 dropped the tree candidate that ranks second instead of parking it
+(run record "Search release order"). Only one older candidate is then
+parked, so the next decision can release a head more than 16 cycles younger
+than the dropped one when the heads behind it are that much younger. The
+older drains take their completions at nearly one a cycle, so such steps
+between heads are rare there.
+
+``nearfull`` now ends with three drains of every slice on its own port,
+236 completions each, 40% of them on two hot flows, taken with idle
+stretches of 20 to 39 cycles after 8% of the completions. The heads on
+either side of a stretch are more than 16 cycles apart. With the mutant
+written as an RTL patch (``tests/cases/bench_second_dropped.diff``), these
+drains alone failed under each of 12 different seeds of their sequence, and
+the unchanged RTL passed under six. In the whole run the hot drains now
+stop it first, because the phases before them moved their timing::
+
+  MODEL ERROR at cycle 18235: slice 1 released flow 7f (taken at 17934) while flow 6a had waited since 17912
+
+The top's draw (``signoff run signoff/rrp_top.toml --only mutants -j 3``)
+puts this mutant in ``u_slice1`` alone. Before and after::
+
+  bench of 93c219c: 28 of 30, 18 of 20; survivors 27, 30, 96, 100
+    survivor 96 (control): rtl/rrp_select.v:370: u_slice1.u_select.second_tree stuck at 0 in
+      'release_ok ? second_tree : first_tree', in the logic of u_slice1.u_select.hold_tree
+  bench of d93de87: 28 of 30, 19 of 20; survivors 27, 30, 100 (96 caught by nearfull)
+
+Survivor 100 is the counters' clean bit argued above (99 in the earlier
+draw). Survivor 30, ``u_counters2.last_word[11]`` stuck at 1
+(rtl/rrp_counters.v:219), is new to this record and was not looked at.
+
+``make bench-bad`` applies the three patches to copies of the RTL and runs
+``contend`` or ``nearfull`` on them in the simulator. Each must end with
+BENCH FAIL and its message, and all three did, in 45 s together with three
+threads, with the lines above (the busy-port error at cycle 6687 there). It
+runs in CI's RTL lane.
+
+Not run or not checked:
+
+* Mutant 26 has a second effect that no run checks. A tree candidate of an
+  even device, picked before its own port was marked busy, is still
+  released if the odd device's port is free. The interface gives no bound
+  on the delay between the mark and eligibility, so only the backed-up
+  phase's limit of nine completions covers it.
+* The kill of 107 rests on the parity of the edges between a successor's
+  append and its lookup, which a change of timing earlier in the run can
+  move. In a copy of the bench that runs only the spaced drains, the patch
+  failed under each of 12 seeds of their sequence and the unchanged RTL
+  passed under all 12, so each pair of drains gives every slice a new
+  chance. Only the committed sequence runs in the bench.
+* In the top's draw the second_tree mutant sits in slice 1 only, and the
+  hot drains stop it before the gapped drains begin. In a copy of the bench
+  with the patch in slice 1 alone, the gapped drains by themselves failed in
+  slice 1 under each of 12 seeds.
+* The gate-level runs of the bench (sign-off's gatesim) and coverage were
+  not run on the longer ``contend`` and ``nearfull``.
