@@ -311,5 +311,6 @@ Not run or not checked:
   hot drains stop it before the gapped drains begin. In a copy of the bench
   with the patch in slice 1 alone, the gapped drains by themselves failed in
   slice 1 under each of 12 seeds.
-* The gate-level runs of the bench (sign-off's gatesim) and coverage were
-  not run on the longer ``contend`` and ``nearfull``.
+* The gate-level runs of the bench (sign-off's gatesim) were not run on
+  the longer ``contend`` and ``nearfull``. The slice's coverage check
+  passes on d93de87 (3 of 3 items), and the top's was not run.
