@@ -140,3 +140,19 @@ VDD reads 0.77% and VSS 0.80% against 1.0%, as the trial had given. The
 worst nodes are now the bucket banks (5.39 mV) and, on VSS, the clock's
 root buffer at the north end of the link store (5.58 mV). Setup is +36.7 ps
 at SS and hold +7.3 ps at FF; power 153.6 mW.
+
+The top's whole run (``--record``, 12 jobs) started once the slice's had
+ended. Its IR check solved VDD first:
+
+::
+
+    Percentage drop  : 1.27 %
+    8.92 mV  (361.45, 333.45) output14980
+
+against 1.4% (1.74% with the slices at 0 W on the build of 2d2ebb1; here
+each slice draws its run's 153.6 mW, and the total is 736 mW). The worst
+nodes are the port buffers along the north edge near the host pins. The
+trial solve of VSS on this layout read 1.26%. Slack passes 42 of 42 items
+(setup +9.7 ps at SS, hold +4.0 ps at FF on ``mc0_valid`` into slice 0),
+and DRC, LVS, power and grid pass; the remaining checks are in the README's
+status.
