@@ -161,4 +161,8 @@ ffa1693   128    slice, whole     sign-off   n/a         n/a   n/a   0         0
                                                                ps
 1146963   128    slice, whole     sign-off   n/a         n/a   n/a   n/a       0      n/a         ir_spread.rst
                  run (VDD 0.77%)
+1146963   128    top, whole run   sign-off   +9.7 ps     0     +4.0  n/a       n/a    n/a         ir_spread.rst
+                 (not ended)                                   ps
+1146963   128    top, ir alone    sign-off   n/a         n/a   n/a   n/a       n/a    n/a         ir_spread.rst
+                 (VSS 1.30%)
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================

@@ -151,8 +151,18 @@ ended. Its IR check solved VDD first:
 
 against 1.4% (1.74% with the slices at 0 W on the build of 2d2ebb1; here
 each slice draws its run's 153.6 mW, and the total is 736 mW). The worst
-nodes are the port buffers along the north edge near the host pins. The
-trial solve of VSS on this layout read 1.26%. Slack passes 42 of 42 items
+nodes are the port buffers along the north edge near the host pins. Sign-off's IR and macro checks, run
+alone on the same build while the whole run waited behind its constraint
+audit (``--only ir,macros``, 2 jobs, 27 minutes), pass:
+
+::
+
+    PASS  macros       11 of 11 items passed, 1103 s
+    PASS  ir           2 of 2 items passed, 1637 s
+    VDD 1.27 %, VSS 1.30 %: 9.10 mV at input12516 (231.82, 332.64)
+
+The trial solve of VSS on this layout had read 1.26%, 0.04 points under
+sign-off's, as the calibration above expected. Slack passes 42 of 42 items
 (setup +9.7 ps at SS, hold +4.0 ps at FF on ``mc0_valid`` into slice 0),
 and DRC, LVS, power and grid pass; the remaining checks are in the README's
 status.
