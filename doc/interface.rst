@@ -241,9 +241,9 @@ The bound counts cycles as follows. A completion taken at edge k (valid and
 ready high at ``mc``) is queued, and its flow can be eligible, from edge k+1.
 It is released by the decision of the search's last stage, in the cycle that
 ends four edges before its host port's output register takes it when the port
-takes it at once. The bound holds while the eligibility of the flows changes
-only through their own completions, and not across a change of CTRL.ENABLE
-or ``port_busy`` or a refill that cuts an allowance.
+takes it at once. The bound also holds while other flows lose their
+eligibility, through a change of CTRL.ENABLE or ``port_busy`` or a refill that
+cuts an allowance.
 
 While any flow is eligible, a slice with a crossbar credit releases one
 completion in every cycle, except in the slot-loss patterns that the plan's

@@ -224,11 +224,15 @@ For a stage 1 that runs in cycle s, the rule is this.
    which comes from the link store through its bypass. It is eligible when
    that head exists and the allowance is at least 2, since one decrement is
    still in flight. Every candidate must be eligible in the current state.
-   The oldest is released when a crossbar credit is left and the slice is
-   ready, and the next two go into the hold registers. With no credit
-   nothing is released and the two oldest go into the hold registers. Any
-   other candidate is dropped, and a hold register with nothing to take is
-   emptied.
+   The oldest is released when a crossbar credit is left, the slice is
+   ready and the oldest is at least as old as every floor below, and the
+   next two go into the hold registers. Otherwise nothing is released and
+   the two oldest go into the hold registers. Any other candidate is
+   dropped, and a hold register with nothing to take is emptied.
+4. Floors. The oldest candidate that stage 3 drops in cycle d sets a floor of
+   its age for the decisions of cycles d+1 and d+2, and a tree candidate that
+   is not eligible in cycle t sets a floor of its age for the decision of
+   cycle t. Floor ages step with the heads' ages.
 
 Ages step every 8 cycles and saturate at 255, which a head reaches between
 2,033 and 2,040 cycles after it was taken. The larger age is older, and ties
@@ -284,7 +288,10 @@ b. The cycles after one with no crossbar credit. Stage 3 parks the two
    oldest candidates and drops the others, which need two cycles to come
    back through the tree.
 c. A candidate that becomes ineligible at stage 3, because its port turned
-   busy, ENABLE was cleared, or a refill cut its allowance.
+   busy, ENABLE was cleared, or a refill cut its allowance. Its slot can be
+   lost, and the floors can hold back the release in that decision and in
+   the two after it, while the flows that it stood for come back through the
+   tree.
 
 The two hold registers keep few flows from losing the slots that a single
 one lost. For example, flow 0x00 with three completions and flows 0x10 and
@@ -336,14 +343,31 @@ the four cycles before decision t, so stage 1 saw it from cycle t-4 on.
 A release at least as old in age steps was taken at most 7 cycles after D,
 because the age counts 8-cycle steps, which is within the 16 cycles of the
 bound. Heads past 255 steps compare as equal, so the interface counts every
-head older than 2,000 cycles as taken 2,000 cycles before. The argument needs
-the parked candidates to stay eligible. When one of them loses its
-eligibility at stage 3 (pattern c), a flow dropped in the cycle before can
-be passed by a younger head for up to two decisions.
+head older than 2,000 cycles as taken 2,000 cycles before.
 
-The unit runs of the search (``make select-order``) drain a nearly full
-buffer 200 times at each of FLOWS = 128, 144 and 256, and check the bound
-and pattern a at every decision.
+So far the candidates that stand for D were taken to stay eligible: the tree
+candidate in the second case and the two parked ones in the last. When one
+of them loses its eligibility at stage 3 (pattern c), the floors take their
+place. A release at d+1 or d+2 is at least as old as the floor that D's drop
+at d set, whatever became of the parked candidates. A tree candidate that
+stands for D at t and is not eligible is at least as old as D, so its floor
+keeps every younger head back at t, and the tree brings D or an older flow of
+its group at t+1. While no candidate loses its eligibility the floors hold
+nothing back, because the candidates parked ahead of a dropped one are older
+than it. For example, flows 0x21 and 0x22 are parked, older than flow 0x55,
+which is dropped at decision d. A refill then cuts the allowance of 0x21 and
+0x22. Without floors a younger bypass or tree candidate would win decisions
+d+1 and d+2. With them nothing younger than 0x55 is released in those two
+cycles, and 0x55 is back as the tree candidate at d+3.
+
+The unit runs of the search (``make select-order``) run at each of FLOWS =
+128, 144 and 256. They drain a nearly full buffer 200 times, then 50 times
+across a refill that cuts the allowance of 16 of the drain's 30 flows, and
+50 times while host ports turn busy at random under a random PORT_MAP. They
+check the bound at every release against the heads of flows that stayed
+eligible (not cut, and their port free over the 8 cycles before the
+decision), and pattern a at every decision outside the cycles around a
+refill of a cut drain or a change of ``port_busy``.
 
 Release
 ~~~~~~~

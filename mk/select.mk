@@ -17,8 +17,10 @@ select-order:
 		grep -q '^SELECT PASS' $(select_work)/flows_$$flows.log || status=1; \
 	done; exit $$status
 
-# The search as it was before the release-order bound held, one with a single hold register, and one whose
-# groups never offer their previous pick again. The first two must break the bound, the last must lose slots.
+# The search as it was before the release-order bound held, one with a single hold register, the present one
+# without the floor of a dropped candidate or without the floor of a tree candidate that lost its
+# eligibility, and one whose groups never offer their previous pick again. All but the last must break the
+# bound, the last must lose slots.
 select_bad = $(select_work)/bad_$(1)
 
 define select_bad_case
@@ -33,4 +35,6 @@ endef
 select-order-bad:
 	$(call select_bad_case,hidden_pick,while flow .* had waited since)
 	$(call select_bad_case,one_hold,while flow .* had waited since)
+	$(call select_bad_case,no_drop_floor,while flow .* had waited since)
+	$(call select_bad_case,no_tree_floor,while flow .* had waited since)
 	$(call select_bad_case,no_reoffer,no release while at least)

@@ -4,7 +4,9 @@
 // and the flow released in the previous cycle with its new head. Stage 1 masks
 // the flows that stage 3 holds, and a group offers its previous pick again
 // unless that pick won stage 2, so its oldest flow is never hidden. A candidate
-// that stage 3 drops always has two older ones parked while it comes back.
+// that stage 3 drops sets a floor for the two decisions it needs to come
+// back, and so does a tree candidate that lost its eligibility, for its own
+// decision: nothing younger than the floor is released meanwhile.
 module rrp_select #(
   parameter FLOWS = 256
 ) (
@@ -63,6 +65,10 @@ module rrp_select #(
   reg [7:0] spare_age;
   reg spare_has_next;
   reg [7:0] spare_next_age;
+  reg near_valid;
+  reg [7:0] near_age;
+  reg far_valid;
+  reg [7:0] far_age;
 
   reg [FLOWS-1:0] mask;
   reg [16*GROUPS-1:0] group_pick;
@@ -306,6 +312,36 @@ module rrp_select #(
   assign third_spare = ^spare_beats & ~first_spare;
   assign third_bypass = ^bypass_beats & ~first_bypass;
 
+  wire fourth_tree;
+  wire fourth_hold;
+  wire fourth_spare;
+  wire fourth_bypass;
+
+  assign fourth_tree = tree_eligible & ~(|tree_beats);
+  assign fourth_hold = hold_eligible & ~(|hold_beats);
+  assign fourth_spare = spare_eligible & ~(|spare_beats);
+  assign fourth_bypass = bypass_eligible & ~(|bypass_beats);
+
+  // Floors. A dropped candidate needs two decisions to come back through the
+  // tree, and the two it was parked behind may lose their eligibility in
+  // between, so for those two decisions only a head at least as old as the
+  // dropped one is released. A tree candidate that lost its eligibility may
+  // stand for an older flow of its group that the tree brings one decision
+  // later, so its own decision gets its age as a floor too. Without a floor
+  // in the way this changes nothing, since the candidates parked ahead of a
+  // dropped one are older than it.
+  wire tree_lost;
+  wire tree_clear;
+  wire hold_clear;
+  wire spare_clear;
+  wire bypass_clear;
+
+  assign tree_lost = tree_valid & ~tree_eligible;
+  assign tree_clear = (~near_valid | (tree_age >= near_age)) & (~far_valid | (tree_age >= far_age));
+  assign hold_clear = (~tree_lost | (hold_age >= tree_age)) & (~near_valid | (hold_age >= near_age)) & (~far_valid | (hold_age >= far_age));
+  assign spare_clear = (~tree_lost | (spare_age >= tree_age)) & (~near_valid | (spare_age >= near_age)) & (~far_valid | (spare_age >= far_age));
+  assign bypass_clear = (~tree_lost | (rel_next_age >= tree_age)) & (~near_valid | (rel_next_age >= near_age)) & (~far_valid | (rel_next_age >= far_age));
+
   // Each candidate carries whether its head has a successor and that
   // successor's age, as they will be at the next edge. The flow table gives
   // the ages of the tree and bypass candidates' successors with this cycle's
@@ -342,10 +378,8 @@ module rrp_select #(
   // edge, and with it whether that head has a successor.
   assign next_has_next = bypass_has_next;
 
-  // Release the oldest and park the next two. Without a credit nothing is
-  // released and the two oldest are parked. Two hold registers keep a
-  // dropped candidate behind two older ones for the two decisions it needs
-  // to come back through the tree.
+  // Release the oldest and park the next two. Without a credit, or with the
+  // oldest below a floor, nothing is released and the two oldest are parked.
   wire take_tree;
   wire take_hold;
   wire take_spare;
@@ -363,24 +397,24 @@ module rrp_select #(
   wire spare_spare;
   wire spare_bypass;
 
-  assign take_tree = release_ok & first_tree;
-  assign take_hold = release_ok & first_hold;
-  assign take_spare = release_ok & first_spare;
-  assign take_bypass = release_ok & first_bypass;
-  assign hold_tree = release_ok ? second_tree : first_tree;
-  assign hold_hold = release_ok ? second_hold : first_hold;
-  assign hold_spare = release_ok ? second_spare : first_spare;
-  assign hold_bypass = release_ok ? second_bypass : first_bypass;
-  assign spare_tree = release_ok ? third_tree : second_tree;
-  assign spare_hold = release_ok ? third_hold : second_hold;
-  assign spare_spare = release_ok ? third_spare : second_spare;
-  assign spare_bypass = release_ok ? third_bypass : second_bypass;
+  assign take_tree = release_ok & first_tree & tree_clear;
+  assign take_hold = release_ok & first_hold & hold_clear;
+  assign take_spare = release_ok & first_spare & spare_clear;
+  assign take_bypass = release_ok & first_bypass & bypass_clear;
+  assign read_valid = take_tree | take_hold | take_spare | take_bypass;
+  assign hold_tree = read_valid ? second_tree : first_tree;
+  assign hold_hold = read_valid ? second_hold : first_hold;
+  assign hold_spare = read_valid ? second_spare : first_spare;
+  assign hold_bypass = read_valid ? second_bypass : first_bypass;
+  assign spare_tree = read_valid ? third_tree : second_tree;
+  assign spare_hold = read_valid ? third_hold : second_hold;
+  assign spare_spare = read_valid ? third_spare : second_spare;
+  assign spare_bypass = read_valid ? third_bypass : second_bypass;
   assign park_tree = hold_tree | spare_tree;
   assign park_hold = hold_hold | spare_hold;
   assign park_spare = hold_spare | spare_spare;
   assign park_bypass = hold_bypass | spare_bypass;
 
-  assign read_valid = take_tree | take_hold | take_spare | take_bypass;
   assign read_entry = ({8{take_tree}} & tree_entry) | ({8{take_hold}} & hold_entry) | ({8{take_spare}} & spare_entry) | ({8{take_bypass}} & bypass_head);
 
   always @(posedge clk) begin
@@ -427,6 +461,30 @@ module rrp_select #(
     spare_age <= ({8{spare_tree}} & tree_age_stepped) | ({8{spare_hold}} & hold_age_stepped) | ({8{spare_spare}} & spare_age_stepped) | ({8{spare_bypass}} & bypass_age_stepped);
     spare_has_next <= (spare_tree & tree_has_next) | (spare_hold & hold_has_next_now) | (spare_spare & spare_has_next_now) | (spare_bypass & bypass_has_next);
     spare_next_age <= ({8{spare_tree & tree_next_kept}} & tree_next_age) | ({8{spare_hold}} & hold_next_now) | ({8{spare_spare}} & spare_next_now) | ({8{spare_bypass & bypass_next_kept}} & bypass_next_age);
+  end
+
+  // floors of the next two decisions: the oldest candidate dropped in this one
+  wire drop_tree;
+  wire drop_hold;
+  wire drop_spare;
+  wire drop_bypass;
+
+  assign drop_tree = read_valid ? fourth_tree : third_tree;
+  assign drop_hold = read_valid ? fourth_hold : third_hold;
+  assign drop_spare = read_valid ? fourth_spare : third_spare;
+  assign drop_bypass = read_valid ? fourth_bypass : third_bypass;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      near_valid <= 1'b0;
+      far_valid <= 1'b0;
+    end
+    else begin
+      near_valid <= drop_tree | drop_hold | drop_spare | drop_bypass;
+      far_valid <= near_valid;
+    end
+    near_age <= ({8{drop_tree}} & tree_age_stepped) | ({8{drop_hold}} & hold_age_stepped) | ({8{drop_spare}} & spare_age_stepped) | ({8{drop_bypass}} & bypass_age_stepped);
+    far_age <= near_age + {7'd0, age_step & (near_age != 8'hff)};
   end
 
   // next cycle's stage 1 mask: released, parked, and the tree's new candidate
