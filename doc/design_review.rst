@@ -278,10 +278,11 @@ Later findings
        age steps younger than the dropped one (22 cycles in a unit run at
        FLOWS = 128, up to 57 in others).
      - A second hold register. A dropped candidate always has two older
-       ones parked, so both decisions release a head at least as old (plan,
-       section Search, Release order).
+       ones parked, so both decisions release a head at least as old. Floors
+       cover the parked ones losing their eligibility (plan, section Search,
+       Release order).
      - ``make select-order``, and ``select-order-bad`` with a single hold
-       register
+       register or without a floor
 
 Memory BIST, which no finding touched, is covered by the ``mbist`` run (all 56
 macros pass) and the ``mbist_fault`` run (a stuck bit in one macro is

@@ -1166,3 +1166,12 @@ Changes after freeze:
   estimate of the worst slack is +3.8 ps (+5.0 ps before, on the successor
   age of stage 3), now on the ingress free lists from the release register,
   which the change does not touch. The search's own worst path is at +4.7 ps.
+* Commit ab96c79, for the failing unit runs of the search across refills
+  that cut allowances and with host ports turning busy (``make
+  select-order``), in which older heads were passed by up to 181 cycles at
+  FLOWS = 128 to 256: stage 3 keeps floors (section Search). Nothing younger
+  than a dropped candidate is released in the two decisions that it needs to
+  come back, nor anything younger than a tree candidate that lost its
+  eligibility in that candidate's decision. Synthesis gives 76,417 cells a
+  slice (76,251 before). Its estimate of the worst slack is +0.8 ps (+4 ps
+  before), on stage 1's group age, which the change does not touch.
