@@ -1,4 +1,4 @@
-# Bad cases of the testbench's busy-port, spaced and gapped drain checks, on patched copies of the RTL
+# Bad cases of the testbench's checks, each on a patched copy of the RTL
 
 bench_bad_work = $(BUILD)/w_bench_bad
 
@@ -18,3 +18,4 @@ bench-bad:
 	$(call bench_bad_case,busy_neighbour,contend,released 3 completions with port 1 busy and port 0 free)
 	$(call bench_bad_case,successor_parity,nearfull,while flow .* had waited since)
 	$(call bench_bad_case,second_dropped,nearfull,while flow .* had waited since)
+	$(call bench_bad_case,settings_held,ahb,times on host2 more than 20 cycles after PORT_MAP)

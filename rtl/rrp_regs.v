@@ -429,6 +429,7 @@ module rrp_regs #(
   reg settings_settled;
   reg core_up_seen;
   reg [76:0] staged_settings;
+  reg [76:0] settled_settings;
   reg [76:0] shadow_data_a;
   reg [76:0] shadow_data_b;
   wire shadow_write;
@@ -440,7 +441,7 @@ module rrp_regs #(
 
   assign shadow_write = write_ctrl | write_refill_period | write_port_map | write_host_credits;
   assign core_returned = core_up & ~core_up_seen;
-  assign shadow_want = settings_staged & settings_settled & hresetn_seen & core_up;
+  assign shadow_want = settings_settled & hresetn_seen & core_up;
   assign shadow_free = ~shadow_req_q & ~(shadow_release_q & shadow_acked);
   assign shadow_waiting = shadow_req_q & ~shadow_acked;
   assign shadow_start[0] = shadow_want & shadow_free[0] & ~shadow_waiting[1];
@@ -457,22 +458,24 @@ module rrp_regs #(
     end
   end
 
+  // The registers go through two copies, one edge apart, in every cycle, and
+  // a channel takes the second. It is two edges old, so hresetn_seen has
+  // already shown whether hresetn was high after the write it holds, even
+  // while writes follow in consecutive cycles. A single copy taken again at
+  // each write would not settle until such a run of writes ends.
+  always @(posedge hclk) begin
+    staged_settings <= {ctrl_enable, refill_period, port_map, host_credits};
+    settled_settings <= staged_settings;
+  end
+
   always @(posedge hclk) begin
     if (!hresetn_seen) begin
       settings_staged <= 1'b0;
       settings_settled <= 1'b0;
-      staged_settings <= 77'd0;
-    end
-    else if (settings_changed) begin
-      settings_staged <= 1'b1;
-      settings_settled <= 1'b0;
-      staged_settings <= {ctrl_enable, refill_period, port_map, host_credits};
     end
     else begin
-      if (shadow_start[0] | shadow_start[1]) begin
-        settings_staged <= 1'b0;
-      end
-      settings_settled <= 1'b1;
+      settings_staged <= settings_changed;
+      settings_settled <= settings_staged | (settings_settled & ~(shadow_start[0] | shadow_start[1]));
     end
   end
 
@@ -501,13 +504,13 @@ module rrp_regs #(
 
   always @(posedge hclk) begin
     if (shadow_start[0]) begin
-      shadow_data_a <= staged_settings;
+      shadow_data_a <= settled_settings;
     end
   end
 
   always @(posedge hclk) begin
     if (shadow_start[1]) begin
-      shadow_data_b <= staged_settings;
+      shadow_data_b <= settled_settings;
     end
   end
 

@@ -1660,6 +1660,144 @@ module tb;
   endtask
 
   // Registers, sizes, counters, credits and buckets
+  // Shadowed writes in consecutive transfers, with no IDLE cycle between
+  // them. first_end is the clk cycle at the edge that ends the first data
+  // phase.
+  task automatic ahb_write_run(input logic [15:0] addr [$], input logic [31:0] value [$], output longint first_end);
+    ahb_lock();
+    @(posedge hclk);
+    #0.1;
+    for (int i = 0; i <= addr.size(); i++) begin
+      if (i < addr.size()) begin
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr <= addr[i];
+        ahb_hwrite <= 1'b1;
+        ahb_hsize <= 3'd2;
+      end
+      else begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+      end
+      if (i > 0) begin
+        ahb_hwdata <= value[i - 1];
+      end
+      do begin
+        ahb_edge();
+      end while (!ahb_aborted && !ahb_seen_ready);
+      if (i == 1) begin
+        first_end = cycle;
+      end
+      if (i > 0 && (ahb_error || ahb_aborted)) begin
+        bench_fail($sformatf("AHB write of %08h to %04h in a run of consecutive writes failed", value[i - 1], addr[i - 1]));
+      end
+    end
+    ahb_busy = 1'b0;
+  endtask
+
+  // A shadowed write followed by writes of the other shadowed registers,
+  // each with the value it holds, in every hclk cycle
+  localparam int TRAILING_WRITES = 30;
+
+  task automatic shadowed_run(input logic [15:0] first_addr, input logic [31:0] first_value,
+                              input logic [31:0] port_map, output longint first_end);
+    logic [15:0] addr [$];
+    logic [31:0] value [$];
+    addr.push_back(first_addr);
+    value.push_back(first_value);
+    for (int i = 0; i < TRAILING_WRITES; i++) begin
+      case (i % 3)
+        0: begin
+          addr.push_back(first_addr == ADDR_CTRL ? ADDR_PORT_MAP : ADDR_CTRL);
+          value.push_back(first_addr == ADDR_CTRL ? port_map : 32'd1);
+        end
+        1: begin
+          addr.push_back(ADDR_PERIOD);
+          value.push_back(32'd128);
+        end
+        default: begin
+          addr.push_back(ADDR_CREDITS);
+          value.push_back(32'h1010_1004);
+        end
+      endcase
+    end
+    for (int p = 0; p < 4; p++) begin
+      release_times[p].delete();
+    end
+    collect_releases = 1'b1;
+    ahb_write_run(addr, value, first_end);
+    while (cycle < first_end + u_model.SHADOW_DELAY + u_model.ROUTE_SLACK) begin
+      @(posedge clk);
+    end
+    collect_releases = 1'b0;
+  endtask
+
+  // Releases on a port later than the given cycle
+  function automatic int releases_after(input int port, input longint after);
+    int count;
+    count = 0;
+    foreach (release_times[port][i]) begin
+      if (release_times[port][i] > after) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Slice 2 sends flow 2C, of logical device 2, in every cycle, and every
+  // port returns each credit a cycle after its completion. Settings must be
+  // in use 20 clk cycles after the first write of a run, so only what is
+  // already in the crossbar or behind the search may leave later under the
+  // old ones.
+  localparam logic [31:0] MAP_DEVICE2_HOST3 = 32'hE4E4_E4F4;
+
+  task automatic settings_behind_writes();
+    longint written;
+    longint settled;
+    int late;
+
+    credits_all(1, 0, 1'b0);
+    flow_list[2].delete();
+    flow_list[2].push_back(8'h2C);
+    traffic(2, TRAFFIC_ROUND, 100);
+    wait_cycles(100);
+
+    // PORT_MAP moves logical device 2 to host3
+    shadowed_run(ADDR_PORT_MAP, MAP_DEVICE2_HOST3, MAP_DEVICE2_HOST3, written);
+    settled = written + u_model.SHADOW_DELAY;
+    late = releases_after(2, settled);
+    $display("ahb: PORT_MAP ahead of %0d writes: %0d releases on host2 after cycle %0d, %s", TRAILING_WRITES, late,
+             settled - written, release_times[3].size() > 0 ? $sformatf("first on host3 at cycle %0d", release_times[3][0] - written)
+                                                            : "none on host3");
+    if (release_times[2].size() == late) begin
+      bench_fail("flow 2C did not leave on host2 right after the PORT_MAP write; the case was not exercised");
+    end
+    if (late > u_model.UNSEEN_RELEASES) begin
+      bench_fail($sformatf("flow 2C left %0d times on host2 more than %0d cycles after PORT_MAP sent it to host3",
+                           late, u_model.SHADOW_DELAY));
+    end
+    if (release_times[3].size() == 0 || release_times[3][0] > settled + u_model.UNSEEN_RELEASES) begin
+      bench_fail($sformatf("flow 2C did not leave on host3 within %0d cycles of the PORT_MAP write",
+                           u_model.SHADOW_DELAY + u_model.UNSEEN_RELEASES));
+    end
+
+    // CTRL.ENABLE cleared stops the releases
+    shadowed_run(ADDR_CTRL, 32'd0, MAP_DEVICE2_HOST3, written);
+    settled = written + u_model.SHADOW_DELAY;
+    late = releases_after(3, settled);
+    $display("ahb: CTRL ahead of %0d writes: %0d releases after cycle %0d", TRAILING_WRITES, late, settled - written);
+    if (late > u_model.UNSEEN_RELEASES) begin
+      bench_fail($sformatf("slice 2 released %0d completions more than %0d cycles after CTRL.ENABLE was cleared",
+                           late, u_model.SHADOW_DELAY));
+    end
+
+    traffic(2, TRAFFIC_IDLE, 0);
+    ahb_write(ADDR_PORT_MAP, MAP_DEFAULT);
+    ahb_write(ADDR_CTRL, 32'd1);
+    drain(600);
+    credits_all(2, 0, 1'b0);
+  endtask
+
   task automatic run_ahb();
     logic [31:0] value;
     int zero_flow [4];
@@ -1726,6 +1864,7 @@ module tb;
     ahb_expect(ADDR_FILL_BURST, 32'h003F_FFFF);
 
     $display("ahb: register map and transfer sizes checked at cycle %0d", cycle);
+    settings_behind_writes();
 
     // Shaped buckets: zero rate, a slow rate, a burst below the rate
     for (int s = 0; s < 4; s++) begin
