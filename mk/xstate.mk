@@ -42,3 +42,23 @@ settings-cut-bad:
 		SETTINGS_RTL="$(filter-out rtl/rrp_regs.v,$(RTL)) $(settings_work)/bad/rrp_regs.v"
 	grep -q 'a settings request is unknown' $(settings_work)/bad/settings.log
 	grep -q '^SETTINGS FAIL' $(settings_work)/bad/settings.log
+
+# PORT_MAP writes on the AHB block alone, back to back or spaced: each must reach the core within 20 clk cycles
+DELAY_RTL ?= rtl/rrp_regs.v
+delay_work = $(BUILD)/w_settings_delay
+
+.PHONY: settings-delay settings-delay-run settings-delay-bad
+
+settings-delay: settings-delay-bad settings-delay-run
+
+settings-delay-run:
+	@mkdir -p $(delay_work)
+	$(call simulate_bench,settings_delay_tb,--seed 1 tests/settings_delay_tb.sv $(DELAY_RTL) rtl/rrp_regs_core.v rtl/rrp_sync.v) \
+		> $(delay_work)/delay.log 2>&1; status=$$?; grep -E '^SETTINGS DELAY|writes reached' $(delay_work)/delay.log | head -8; \
+		grep -q '^SETTINGS DELAY PASS' $(delay_work)/delay.log && test $$status -eq 0
+
+settings-delay-bad:
+	@mkdir -p $(delay_work)/bad
+	patch -s -o - rtl/rrp_regs.v tests/cases/bench_settings_held.diff > $(delay_work)/bad/rrp_regs.v
+	! $(MAKE) --no-print-directory settings-delay-run delay_work=$(delay_work)/bad DELAY_RTL=$(delay_work)/bad/rrp_regs.v
+	grep -q '^SETTINGS DELAY FAIL: write' $(delay_work)/bad/delay.log
