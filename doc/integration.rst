@@ -270,9 +270,9 @@ ERROR response                                  1               1
 A bucket read or FILL right behind another core-side access can take one
 wait state more, and a COUNT read one clk cycle more for each carry of the
 release counters that takes the counter macro's read port first. A write to a
-shadowed register completes at once, and the core uses the new settings 11 to
-12 clk cycles later, or up to 17 when the set has to wait for the acknowledge
-of the set before it.
+shadowed register completes at once, and the core uses the new settings
+within the time that the Cloverleaf-RRP interface gives (section Register
+map), also while shadowed writes follow one another in every hclk cycle.
 
 Resets and sequencing
 ---------------------

@@ -405,25 +405,39 @@ side. A write completes on the AHB side at once and sends the whole set to the
 core over two four-phase request and acknowledge channels that take turns,
 so that a new set can leave as soon as the previous one is acknowledged,
 without waiting for its request and acknowledge to return low.
-The core has the new values 11 to 12 clk cycles after the write, or up to 17
-when the set has to wait for the acknowledge of the set before it, within the
-20 cycles that the interface allows. Per-flow accesses (bucket fields,
-FILL and counters) use a channel of their own, and the slave holds
-``ahb_hreadyout`` low until the core answers.
+Per-flow accesses (bucket fields, FILL and counters) use a channel of their
+own, and the slave holds ``ahb_hreadyout`` low until the core answers.
 
 The request and data of both channels survive ``hresetn``, which may fall at
 any phase of hclk, so they must never sample the pin or a bus that the master
-no longer drives. We therefore stage what a channel sends, in registers that a
-two-stage synchronizer of ``hresetn`` clears. A core-side access is copied at
-the first edge of its data phase, ``ahb_hwdata`` included, and a write to a
-shadowed register copies the whole set at the next edge. A copy leaves only
-once the synchronizer has shown ``hresetn`` high at the edge after the last
-one that the copy depends on: the address phase for a read, COUNT or FILL,
-the copy's own edge for a bucket write, and the write's edge for a set of
-settings. A copy made as ``hresetn`` falls is cleared before it can leave.
-This relies on ``hresetn`` staying low for at least one hclk cycle. The slave
-itself still takes the pin at once, so the first transfer after ``hresetn``
-lands.
+no longer drives. We therefore stage what a channel sends, and a two-stage
+synchronizer of ``hresetn`` drops what is staged. A core-side access is copied
+at the first edge of its data phase, ``ahb_hwdata`` included. The shadowed
+registers are copied at every edge into a first register and from there into a
+second, and a channel sends the second. A copy leaves only once the
+synchronizer has shown ``hresetn`` high at the edge after the last one that
+the copy depends on: the address phase for a read, COUNT or FILL, the copy's
+own edge for a bucket write, and the write's edge for a set of settings. A
+copy made as ``hresetn`` falls is dropped before it can leave. This relies on
+``hresetn`` staying low for at least one hclk cycle. The slave itself still
+takes the pin at once, so the first transfer after ``hresetn`` lands.
+
+The second copy of the settings is always two edges old, so it has been
+checked against the synchronizer even while the master writes a shadowed
+register in every cycle. The settings reach the core as follows. The write
+ends at hclk edge W, the set is in the second copy after W+2, and its request
+rises at W+3. The request crosses into the core in 2 to 3 clk edges, and the
+core takes the set at the next. That is 7.5 ns plus 1.7 to 2.5 ns at the
+nominal clocks, so the core has the new values 11 to 12 clk cycles after W. A
+set that finds the other channel still waiting for its acknowledge leaves 3
+hclk edges after that channel's request, since the acknowledge crosses back in
+2 edges and the channel starts at the next. When that request rose at W+1 or
+W+2, the core has the values 14 to 15 or 17 to 18 clk cycles after W, and 20
+at the phase where a clk edge falls on an hclk edge, which is the limit of the
+interface. ``make settings-delay`` checks every write of 4,000 with random
+gaps against it. These figures come from simulation, in which a synchronizer
+never resolves late. At the phase where the edges meet, a late resolution in
+hardware can add one clk cycle.
 
 The wait states of a core-side access add up from four parts. The request
 rises 3 hclk edges after the address phase (4 for a bucket write). It crosses
@@ -1142,3 +1156,16 @@ Changes after freeze:
   estimate of the worst slack is +3.8 ps (+5.0 ps before, on the successor
   age of stage 3), now on the ingress free lists from the release register,
   which the change does not touch. The search's own worst path is at +4.7 ps.
+* Commit d39f619, for a failing test (bench run ``ahb``, with PORT_MAP and
+  then CTRL written ahead of 30 back-to-back shadowed writes): every cycle
+  with a shadowed write had taken the staged set again and cleared its
+  settled flag, so no set left while such writes followed in consecutive
+  hclk cycles, and the core took the settings about 12 clk cycles after the
+  last write of the run instead of within 20 of the first. ``rrp_regs`` now
+  copies the shadowed registers through two registers one edge apart, and a
+  channel sends the second (section Registers). The cuts at ``hresetn`` stay
+  as they were, and ``make settings-cut`` still passes. Synthesis gives the
+  AHB block 77 registers more (808) and the top's own logic 53,110 cells
+  (53,162 before), since the rest of the top maps a little differently. Its
+  estimate still meets the clock, with 3 ps to spare (7 before) on a counter
+  path that the change does not touch.
