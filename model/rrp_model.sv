@@ -107,6 +107,9 @@ module rrp_model #(
   longint latency_sum;
   longint latency_count;
 
+  // Flows whose allowance the bench lets a refill cut
+  logic allowance_cut [4][256];
+
   // Core phase
   logic in_reset;
   logic reset_seen;
@@ -215,6 +218,7 @@ module rrp_model #(
       for (int f = 0; f < 256; f++) begin
         last_release[s][f] = -HEAD_SETTLE_RELEASES;
         last_release_cycle[s][f] = -HEAD_SETTLE_CYCLES;
+        allowance_cut[s][f] = 1'b0;
       end
       credit_count[s] = 0;
     end
@@ -559,13 +563,15 @@ module rrp_model #(
   // Releases of a slice reach the host ports in the order of release, so a
   // head still waiting here was released later. Every other eligibility
   // condition is common to the slice's flows in the runs that set check_order,
-  // except the allowance of the word-order drain. There each flow of one bucket
-  // word releases once a tick, and a flow that spent its allowance released
-  // among the slice's last four releases.
+  // except the allowance. In the word-order drain each flow of one bucket word
+  // releases once a tick, and a flow that spent its allowance released among
+  // the slice's last four releases. A flow whose allowance the bench lets a
+  // refill cut is left out as a waiting head, but its own releases are still
+  // checked against the other flows.
   task automatic check_order_bound(input int s, input int flow, input longint taken);
     for (int g = 0; g < 256; g++) begin
-      if (g != flow && waiting[s][g].size() > 0 && (released[s] - last_release[s][g] > HEAD_SETTLE_RELEASES ||
-                                                    cycle - last_release_cycle[s][g] > HEAD_SETTLE_CYCLES)) begin
+      if (g != flow && !allowance_cut[s][g] && waiting[s][g].size() > 0 &&
+          (released[s] - last_release[s][g] > HEAD_SETTLE_RELEASES || cycle - last_release_cycle[s][g] > HEAD_SETTLE_CYCLES)) begin
         if (longint'(waiting[s][g][0].taken) + ORDER_SLACK < taken) begin
           fail($sformatf("slice %0d released flow %02h (taken at %0d) while flow %02h had waited since %0d",
                          s, flow, taken, g, waiting[s][g][0].taken));

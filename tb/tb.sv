@@ -1117,10 +1117,18 @@ module tb;
   localparam int GAP_HOT_SHARE = 40;
   localparam int GAP_CHANCE = 8;
   localparam int GAP_MIN = 20;
+  localparam int CUT_DRAINS = 3;
+  localparam logic [31:0] CUT_SEED = 32'd3;
+  localparam int CUT_PERIOD = 1024;
+  localparam int CUT_LEAD = 85;
+  localparam int CUT_OTHERS = 12;
+  localparam int CUT_COUNT = 200;
+  localparam int CUT_HOT_FLOWS = 3;
+  localparam int CUT_HOT_SHARE = 65;
 
   task automatic run_nearfull();
     logic ready_dropped;
-    run_cycles = 28000;
+    run_cycles = 34000;
     mix = 32'd1;
     setup(128, MAP_DEFAULT, 32'h0202_0202);
 
@@ -1240,7 +1248,127 @@ module tb;
       ahb_write(ADDR_CTRL, 32'd1);
       drain(600);
     end
+
+    // Drains of every slice on its own port, each queued while pacing is
+    // off and with BURST written to zero for the four flows of one bucket
+    // word, three of them hot. The buffer is still draining when the next
+    // refill takes their allowance away in one cycle, and the flows that
+    // keep theirs must still leave oldest first.
+    ahb_write(ADDR_PERIOD, CUT_PERIOD);
+    ahb_write(ADDR_CREDITS, 32'h1010_1010);
+    credits_all(1, 0, 1'b0);
+    mix = CUT_SEED;
+    wait_cycles(200);
+    for (int round = 0; round < CUT_DRAINS; round++) begin
+      cut_drain();
+    end
+    refill_now();
+    drain(600);
+    ahb_write(ADDR_PERIOD, 32'd128);
+    for (int s = 0; s < 4; s++) begin
+      for (int f = 0; f < 256; f++) begin
+        u_model.allowance_cut[s][f] = 1'b0;
+      end
+    end
     check_order = 1'b0;
+  endtask
+
+  // A period below the cycles since the last tick ends the interval at once.
+  // The long period goes back after that tick and before the short one can
+  // end another interval.
+  longint refill_written;
+
+  task automatic refill_now();
+    ahb_write(ADDR_PERIOD, 32'd128);
+    refill_written = cycle;
+    wait_cycles(40);
+    ahb_write(ADDR_PERIOD, CUT_PERIOD);
+  endtask
+
+  // The cut flows of the drain before still hold completions, which the
+  // refill at the start of this one lets leave. Their eligibility changes
+  // in the middle of that drain, so they stay out of the order check until
+  // it has ended.
+  logic [7:0] cut_before [4][$];
+
+  task automatic cut_drain();
+    longint tick;
+    logic [7:0] word [4];
+    logic [7:0] others [4][$];
+    logic [7:0] flow;
+    logic taken;
+
+    // Refill, and the completions cut off before leave
+    refill_now();
+    tick = refill_written;
+    wait_cycles(60);
+    ahb_write(ADDR_CTRL, 32'd0);
+    wait_cycles(40);
+    for (int s = 0; s < 4; s++) begin
+      for (int f = 0; f < 256; f++) begin
+        u_model.allowance_cut[s][f] = 1'b0;
+      end
+      for (int i = 0; i < cut_before[s].size(); i++) begin
+        u_model.allowance_cut[s][cut_before[s][i]] = 1'b1;
+      end
+    end
+
+    // Flows of each slice: one bucket word to be cut, and others that keep
+    // their allowance
+    for (int s = 0; s < 4; s++) begin
+      own_flows(s, MAP_DEFAULT, 16'hFFFF);
+      word[s] = flow_list[s][mix_next() % flow_list[s].size()] & 8'hFC;
+      while (others[s].size() < CUT_OTHERS) begin
+        flow = flow_list[s][mix_next() % flow_list[s].size()];
+        taken = ((flow & 8'hFC) == word[s]);
+        for (int i = 0; i < others[s].size(); i++) begin
+          taken = taken | (others[s][i] == flow);
+        end
+        if (!taken) begin
+          others[s].push_back(flow);
+        end
+      end
+      cut_before[s].delete();
+      for (int i = 0; i < 4; i++) begin
+        cut_before[s].push_back(word[s] | 8'(i));
+        u_model.allowance_cut[s][word[s] | 8'(i)] = 1'b1;
+      end
+    end
+
+    // Bucket writes and completions side by side
+    traffic_all(TRAFFIC_SCRIPT, 100);
+    fork
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          ahb_write(bucket_addr(s, word[s] | 8'(i), FIELD_BURST), 32'd0);
+        end
+      end
+      for (int i = 0; i < CUT_COUNT; i++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (mix_next() % 100 < CUT_HOT_SHARE) begin
+            script[s].push_back(word[s] | 8'(mix_next() % CUT_HOT_FLOWS));
+          end
+          else if (mix_next() % 4 == 0) begin
+            script[s].push_back(word[s] | 8'd3);
+          end
+          else begin
+            script[s].push_back(others[s][mix_next() % CUT_OTHERS]);
+          end
+        end
+        wait_cycles(1 + mix_next() % 4);
+      end
+    join
+
+    // Pacing on shortly before the next tick, then a fill once the sweep is
+    // past, which gives the cut flows allowance again at the next refill
+    while (cycle < tick + CUT_PERIOD - CUT_LEAD) begin
+      @(posedge clk);
+    end
+    ahb_write(ADDR_CTRL, 32'd1);
+    while (cycle < tick + CUT_PERIOD + 100) begin
+      @(posedge clk);
+    end
+    ahb_write(ADDR_FILL, 32'd1);
   endtask
 
   task automatic gapped_fill();
