@@ -1118,7 +1118,7 @@ module tb;
   localparam int GAP_CHANCE = 8;
   localparam int GAP_MIN = 20;
   localparam int CUT_DRAINS = 3;
-  localparam logic [31:0] CUT_SEED = 32'd3;
+  localparam logic [31:0] CUT_SEED = 32'd40;
   localparam int CUT_PERIOD = 1024;
   localparam int CUT_LEAD = 85;
   localparam int CUT_OTHERS = 12;
