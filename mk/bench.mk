@@ -18,5 +18,6 @@ bench-bad:
 	$(call bench_bad_case,busy_neighbour,contend,released 3 completions with port 1 busy and port 0 free)
 	$(call bench_bad_case,successor_parity,nearfull,while flow .* had waited since)
 	$(call bench_bad_case,second_dropped,nearfull,while flow .* had waited since)
+	$(call bench_bad_case,zero_burst_uncapped,nearfull,so the cut missed the drain)
 	$(call bench_bad_case,no_drop_floor,nearfull,while flow .* had waited since,tests/cases/select_no_drop_floor.diff)
 	$(call bench_bad_case,no_tree_floor,nearfull,while flow .* had waited since,tests/cases/select_no_tree_floor.diff)

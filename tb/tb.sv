@@ -1297,6 +1297,8 @@ module tb;
     logic [7:0] others [4][$];
     logic [7:0] flow;
     logic taken;
+    longint word_released [4];
+    int word_left;
 
     // Refill, and the completions cut off before leave
     refill_now();
@@ -1364,11 +1366,40 @@ module tb;
     while (cycle < tick + CUT_PERIOD - CUT_LEAD) begin
       @(posedge clk);
     end
+    for (int s = 0; s < 4; s++) begin
+      word_released[s] = 0;
+      for (int i = 0; i < 4; i++) begin
+        word_released[s] += u_model.flow_released[s][word[s] | 8'(i)];
+      end
+    end
     ahb_write(ADDR_CTRL, 32'd1);
     while (cycle < tick + CUT_PERIOD + 100) begin
       @(posedge clk);
     end
     ahb_write(ADDR_FILL, 32'd1);
+
+    // The cut must fall inside the drain, with completions of the word
+    // released before it and others still queued once the rest has left
+    for (int s = 0; s < 4; s++) begin
+      word_left = 0;
+      while (cycle < tick + CUT_PERIOD + 400) begin
+        word_left = 0;
+        for (int i = 0; i < 4; i++) begin
+          word_left += u_model.waiting[s][word[s] | 8'(i)].size();
+        end
+        if (u_model.occupancy[s] == word_left) begin
+          break;
+        end
+        @(posedge clk);
+      end
+      for (int i = 0; i < 4; i++) begin
+        word_released[s] -= u_model.flow_released[s][word[s] | 8'(i)];
+      end
+      if (word_released[s] == 0 || word_left == 0) begin
+        bench_fail($sformatf("slice %0d released %0d completions of flows %02h to %02h and held %0d once the others had left, so the cut missed the drain",
+                             s, -word_released[s], word[s], word[s] | 8'd3, word_left));
+      end
+    end
   endtask
 
   task automatic gapped_fill();
