@@ -115,3 +115,76 @@ integration notes and README still give the earlier ones. The bound relies
 on parked candidates staying eligible; a change of ``port_busy`` or ENABLE
 or a refill that cuts an allowance while a flow is dropped can break it for
 up to two decisions, and no run checks the order under contention.
+
+Candidates that lose their eligibility
+--------------------------------------
+
+The argument above needs the candidates that stand for an older flow to stay
+eligible until the flow is back in stage 3. A refill that cuts an allowance,
+a port that turns busy or a cleared ENABLE breaks that. Two new kinds of
+unit drain on ``rrp_slice`` (``make select-order``) show it. In 50 drains
+BURST = 0 is written to 16 of 30 flows right after a refill while some 230
+completions are taken, and pacing starts shortly before the refill that cuts
+them. In another 50, host ports turn busy at random under a random PORT_MAP.
+Only flows that stayed eligible count as waiting heads. On the search of
+cc5b39b they fail at every size::
+
+  FLOWS = 128: 200 drains, 50 cut, 50 with busy ports, 68451 releases, 26 order misses (worst 92 cycles)
+  FLOWS = 144: ... 31 order misses (worst 181 cycles)
+  FLOWS = 256: ... 20 order misses (worst 170 cycles)
+  SELECT ERROR at cycle 153070 (cut drain 43): released flow 44 (taken at 152872) while flow 02 had waited since 152822
+
+Two causes show up. A candidate dropped behind two parked ones is passed by
+a younger bypass or tree candidate when the parked ones lose their
+eligibility before it is back, as the plan had listed. And a tree candidate
+that is not eligible at stage 3 lets a younger hold or bypass head pass the
+older flow of its group, which the tree brings one decision later.
+
+Fix
+~~~
+
+Stage 3 keeps floors (ab96c79). The oldest candidate that it drops sets a
+floor of its age for the next two decisions, and a tree candidate that is not
+eligible sets one for its own decision. The oldest candidate is released only
+if it is at least as old as every floor. Otherwise the two oldest are parked
+and nothing is released, which is a slot lost under pattern c. While no
+candidate loses its eligibility the floors hold nothing back, since the
+parked candidates ahead of a dropped one are older than it. Each floor is
+needed: the search without the first fails 1 drain of 50 with busy ports at
+seed 1 (20 cycles), without the second 7 (up to 143 cycles), and both are kept
+as bad cases of ``select-order-bad``.
+
+The bench's ``nearfull`` run gained three drains on every slice, each with
+BURST = 0 written to the four flows of one bucket word while their
+completions are taken, and pacing on 85 cycles before the refill that cuts
+them. The reference model leaves the cut flows out of the waiting heads. The
+searches without either floor fail it (``make bench-bad``).
+
+==============================================  ====================  ====================
+figure                                          cc5b39b               ab96c79
+==============================================  ====================  ====================
+unit runs, order misses, FLOWS = 128            26 (worst 92 cycles)  0
+unit runs, order misses, FLOWS = 144            31 (worst 181)        0
+unit runs, order misses, FLOWS = 256            20 (worst 170)        0
+unit runs, seeds 2 to 5, 400 drains, 128 / 256  not run               0 / 0
+unit runs, lost slots with four or more flows   0                     0
+``sustained``, worst slice, per mille           1000                  1000
+``latency``, clk edges                          8                     8
+``contend``, mean per mille                     666                   666
+``contend``, shared port, slice 0 / 1           616 / 734             612 / 737
+synthesis, rrp_slice cells                      76,251                76,417
+synthesis, worst slack estimate                 +4 ps                 +0.8 ps
+==============================================  ====================  ====================
+
+The synthesis estimate's worst path runs from ``group_age`` through stage 2's
+pick back into the group registers, which the change does not touch. The
+slice's layout of 13fff2c met the clock at its ECO stage (+8.2 ps at SS in
+the flow's reading).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The unit runs leave out slot checks in the cycles around a cut refill or a
+change of ``port_busy``, so the slots that the floors cost there are not
+counted. The flows whose port was busy in the 8 cycles before a decision are
+left out as waiting heads, which is wider than the four cycles of the bound.
