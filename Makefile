@@ -206,7 +206,7 @@ routed-slice routed-top: routed-%:
 # each level's RTL checks with mutants, and then wait for a flow to check its routed layout.
 CI_LAYOUT := synth-slice slvt-slice synth-top slvt-top flow-slice flow-top views early-top floorplan-top equiv-top \
 	scan-shift-top flat-timing
-CI_RTL := lock check-scripts lint xstate settings-cut settings-delay flows-256 select-order select-order-bad bench-bad mutant-proofs rtl-top coverage-top @flow-slice equiv-slice @flow-top routed-top
+CI_RTL := lock check-scripts lint xstate settings-cut settings-delay flows-256 counters-unit select-order select-order-bad bench-bad mutant-proofs rtl-top coverage-top @flow-slice equiv-slice @flow-top routed-top
 CI_SLICE := rtl-slice coverage-slice @flow-slice early-slice floorplan-slice scan-shift-slice routed-slice
 
 check: $(filter-out @%,$(CI_RTL) $(CI_SLICE) $(CI_LAYOUT))

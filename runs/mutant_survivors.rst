@@ -314,3 +314,51 @@ Not run or not checked:
 * The gate-level runs of the bench (sign-off's gatesim) were not run on
   the longer ``contend`` and ``nearfull``. The slice's coverage check
   passes on d93de87 (3 of 3 items), and the top's was not run.
+
+Slice survivor 96: the bypass candidate's floor
+-----------------------------------------------
+
+The search's floors (run record "Search release order", section Candidates
+that lose their eligibility) brought one new survivor into the slice's draw
+of the whole run on the build of 13fff2c (28 of 30, 19 of 20)::
+
+  survivor 96 (control): rtl/rrp_select.v:483: u_select.drop_bypass stuck at 0 in
+    'drop_tree | drop_hold | drop_spare | drop_bypass', in the logic of u_select.near_valid
+
+With it a dropped bypass candidate sets no floor. We argue that this floor
+is never needed for the bound, so no test of the bound can catch the mutant.
+The bypass candidate of decision t is the flow released at t-1 with its new
+head, which became the flow's head only after that release, at the edge that
+ends cycle t-1. The floor of a drop at t covers decisions t+1 and t+2. The
+bound at those decisions looks at heads eligible in each of the four cycles
+before them, cycles t-3 to t+1 at most, and the new head was not yet the
+flow's head in cycle t-1. Stage 1 sees the flow again in cycle t+1, so from
+decision t+3 on the tree stands for it as for any other flow. Without its
+floor the mutant can only release in a cycle that the search itself would
+have left idle, which the unit runs and the bench do not count as a miss in
+the cycles around a loss of eligibility. It has no proof and stays listed.
+
+Top survivor 30: the counters' last written word
+------------------------------------------------
+
+Survivor 30 holds bit 11 of ``u_counters2.last_word`` at 1 (rtl/rrp_counters.v,
+the word written in the cycle before, which a carry of the same word two
+cycles later takes through the forwarding mux). Bit 11 of the word is bit 15
+of the even flow's count, so the mutant adds 32,768 to it whenever that
+forwarding fires. The bench's runs never send two carries of one counter word
+on host port 2 two cycles apart with another word between them, so the draw
+keeps it.
+
+The counters' unit bench (``tests/counters_tb.sv``) does send such carries:
+flows 0 and 1 of word 0 and flows 2 and 3 of word 1, two cycles apart. It had
+stood outside every make target and failed on the present RTL, because it
+built the counters at their default FLOWS = 128 while its random traffic uses
+flows 200 to 207, which then read 0. Built at FLOWS = 256 it passes (4,301
+reads, 0 errors), and with the mutant as an RTL patch
+(``tests/cases/counters_last_word.diff``) it fails::
+
+  ERROR flow 0 read 32809, outside 39 to 41
+  ERROR flow 2 read 32870, outside 100 to 102
+
+``make counters-unit`` runs both and joins CI's RTL lane. Sign-off's mutants
+check runs only the bench, so it still reports survivor 30.

@@ -21,7 +21,9 @@ module counters_tb;
 
   always #0.5 clk = ~clk;
 
-  rrp_counters dut (
+  rrp_counters #(
+    .FLOWS(256)
+  ) dut (
     .clk(clk), .rst_n(rst_n), .ready(ready),
     .inc_valid(inc_valid), .inc_flow(inc_flow),
     .rd_req(rd_req), .rd_flow(rd_flow), .rd_ack(rd_ack), .rd_data(rd_data),
