@@ -1,18 +1,18 @@
 name,figure,value
 rrp_slice,bench_latency_max_cycles,8
 rrp_slice,bench_sustained_per_mille,1000
-rrp_slice,cell_area_um2,12609.5
+rrp_slice,cell_area_um2,12574.5
 rrp_slice,core_area_um2,27682.9
 rrp_slice,die_area_um2,34246.3
 rrp_slice,excepted_endpoints,0
 rrp_slice,exceptions,2
-rrp_slice,hold_slack_ns,0.00729
+rrp_slice,hold_slack_ns,0.004921
 rrp_slice,period_ns,0.833
-rrp_slice,power_mw,153.563
-rrp_slice,setup_slack_ns,0.036736
-rrp_slice,synth_cells,76238
-rrp_slice,timed_endpoints,65200
-rrp_slice,wire_length_um,1.07036e+06
+rrp_slice,power_mw,155.579
+rrp_slice,setup_slack_ns,0.008264
+rrp_slice,synth_cells,76404
+rrp_slice,timed_endpoints,65272
+rrp_slice,wire_length_um,1.16948e+06
 rrp_top,bench_latency_max_cycles,8
 rrp_top,bench_sustained_per_mille,1000
 rrp_top,cell_area_um2,14223.6
