@@ -82,3 +82,5 @@ ir-stack-check:
 	grep -q 'no_such_run/ir: no log states a supply voltage' $(ir_dir)/check/stack_missing.txt
 	! $(ir_stack_case) $(ir_stack_cases)/top_no_power 2> $(ir_dir)/check/stack_no_power.txt
 	grep -q 'u_slice0 draws no power' $(ir_dir)/check/stack_no_power.txt
+	! $(ir_stack_case) $(ir_stack_cases)/top_solve_zero 2> $(ir_dir)/check/stack_solve_zero.txt
+	grep -q 'u_slice0 draws no power' $(ir_dir)/check/stack_solve_zero.txt

@@ -90,6 +90,15 @@ def check_slice_power(top_run):
                 power[fields[0]] = float(fields[-1])
             except ValueError:
                 raise BadInput(f"{table}:{number}: cannot read '{line}'")
+    # Sign-off may give a hardened block its own run's power in the solve alone, and list it at 0 W in the
+    # table, so the powers handed to the solver count too.
+    for script in sorted((top_run / "ir").glob("*.tcl")):
+        for instance, value in re.findall(r'"(u_slice[0-3])" "([^"]*)"', script.read_text(errors="replace")):
+            try:
+                watts = float(value)
+            except ValueError:
+                raise BadInput(f"{script}: cannot read the power '{value}' of {instance}")
+            power[instance] = max(power.get(instance, 0.0), watts)
     for instance in SLICES:
         if instance not in power:
             raise BadInput(f"{table}: no power of {instance}")
