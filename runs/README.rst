@@ -165,4 +165,17 @@ ffa1693   128    slice, whole     sign-off   n/a         n/a   n/a   0         0
                  (not ended)                                   ps
 1146963   128    top, ir alone    sign-off   n/a         n/a   n/a   n/a       n/a    n/a         ir_spread.rst
                  (VSS 1.30%)
+ab96c79   128    slice, search    synthesis  +0.8 ps     n/a   n/a   n/a       n/a    23,502 um2  search_order.rst
+                 floors
+d39f619   128    top, settings    synthesis  +3 ps       n/a   n/a   n/a       n/a    10,220 um2  settings_delay.rst
+                 copies
+13fff2c   128    slice            ECO        +8.2 ps     0     +4.9  0         0      n/a         signoff_13fff2c.rst
+                                                               ps
+13fff2c   128    top              ECO        +0.5 ps     0     +7.2  0         0      n/a         signoff_13fff2c.rst
+                                                               ps
+13fff2c   128    slice, whole     sign-off   +8.3 ps     0     +4.9  n/a       0      12,575 um2  signoff_13fff2c.rst
+                 run (VDD 0.87%)                               ps
+13fff2c   128    top, slack       sign-off   +3.5 ps     0     +7.2  n/a       n/a    n/a         signoff_13fff2c.rst
+                 alone                                         ps
+TOP_ROW
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================
