@@ -177,5 +177,6 @@ d39f619   128    top, settings    synthesis  +3 ps       n/a   n/a   n/a       n
                  run (VDD 0.87%)                               ps
 13fff2c   128    top, slack       sign-off   +3.5 ps     0     +7.2  n/a       n/a    n/a         signoff_13fff2c.rst
                  alone                                         ps
-TOP_ROW
+13fff2c   128    top, whole run   sign-off   +3.5 ps     0     +7.2  n/a       0      13,890 um2  signoff_13fff2c.rst
+                 (VDD 1.31%)                                   ps
 ========  =====  ===============  =========  ==========  ====  ====  ========  =====  ==========  ======================

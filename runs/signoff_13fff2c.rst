@@ -69,7 +69,20 @@ parasitics,slack``) made while the slice's run went on. The mutants check
 gives survivors 27, 30 and 99. Its constraint audits ran one after the
 other, shift mode from 22:35 to 23:46 and functional mode from 23:47.
 
-TOP_RUN_END
+The run ended uninterrupted after 3 h 38 min::
+
+    PASS  exceptions   3 of 3 items passed, 12283 s
+    PASS  clocks       16 of 16 items passed, 12283 s
+    PASS  constrained  19 of 19 items passed, 12285 s
+    PASS  sdc          21 of 21 items passed, 12298 s
+    PASS  routing      6 of 6 items passed, 12864 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF OPEN rrp_top (not signed off): 25 passed; open: gatesim, size, levels, goals; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+Power is 743.6 mW, the size check counts 53,102 cells of the top's own logic
+against 51,000, and the die area goal is missed by one die step as before.
 
 At SS (``make ir-ss-top``, 4 jobs, 20 minutes) the top's drop reads 1.33% on
 VDD and 1.32% on VSS against 1.4%. The stacked drop (``make ir-stack``)
