@@ -349,12 +349,13 @@ directly.
 
 A rising edge of ``mbist_start`` runs March C- on all 56 macros in parallel.
 ``mbist_start`` is synchronized inside, so it should stay high for at least
-three clk cycles. The run takes 1,282 clk cycles, then the bucket and
-counter memories are cleared. A start during a run is ignored.
-``mbist_done`` rises when it has finished and stays high until the next
-start or ``rst_n``, and ``mbist_fail`` is valid while ``mbist_done`` is high.
-Both are also readable in STATUS. The run stops the pacing and loses queued
-completions, so it belongs in test or in a quiet period of the memory
+three clk cycles, and it should rise 5 clk cycles or more after ``rst_n``
+rises, since an earlier rising edge can be ignored. The run takes 1,282 clk
+cycles, then the bucket and counter memories are cleared. A start during a run
+is ignored. ``mbist_done`` rises when it has finished and stays high until the
+next start or ``rst_n``, and ``mbist_fail`` is valid while ``mbist_done`` is
+high. Both are also readable in STATUS. The run stops the pacing and loses
+queued completions, so it belongs in test or in a quiet period of the memory
 controllers.
 
 Flows

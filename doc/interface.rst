@@ -355,7 +355,9 @@ A rising edge of ``mbist_start`` runs a March C- test on all 56 macros in
 parallel. The run stops the pacing: ready is low and queued completions are
 lost. When it ends, ``mbist_done`` rises and ``mbist_fail`` tells whether any
 macro read a wrong value. The buckets and counters are then cleared as after
-a reset. A start during a run is ignored.
+a reset. A start during a run is ignored. A rising edge is taken from 5 clk
+cycles after rst_n rises. An earlier one can be ignored, and so is a start
+held high through rst_n.
 
 A run keeps the shadowed settings and the host credit counts. The time base
 is held while the run lasts and starts a new refill period when it ends.

@@ -615,9 +615,17 @@ Resets and test control
 ``rst_n`` enters ``rrp_reset_sync``, and every crossing goes through
 ``rrp_sync``. That includes ``mbist_start``, whose rising edge becomes a
 one-cycle start pulse for the five BIST controllers (one per slice, one for
-the four counter macros). ``mbist_done`` is high when all five are done, and
-``mbist_fail`` when any of them failed. While a BIST run is busy the top's core
-logic (crossbar and counters) is held in reset as well.
+the four counter macros). The start synchronizer and its edge detector leave
+reset at 1, so that a pin held high through rst_n starts nothing. They take
+the top's control reset, which ends one clk edge after the core reset, so the
+synchronizer first samples the pin at the fourth clk edge after rst_n rises,
+or at the fifth when the reset synchronizer resolves late. That edge comes at
+most 5 clk cycles after rst_n rises. A rising edge from then on is seen, also
+when the start synchronizer resolves late, and a pin that is already high at
+that edge starts nothing. This gives the interface's 5 clk cycles.
+``mbist_done`` is high when all five are done, and ``mbist_fail`` when any of
+them failed. While a BIST run is busy the top's core logic (crossbar and
+counters) is held in reset as well.
 
 
 Latency
