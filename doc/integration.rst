@@ -269,10 +269,18 @@ ERROR response                                  1               1
 
 A bucket read or FILL right behind another core-side access can take one
 wait state more, and a COUNT read one clk cycle more for each carry of the
-release counters that takes the counter macro's read port first. A write to a
-shadowed register completes at once, and the core uses the new settings
-within the time that the Cloverleaf-RRP interface gives (section Register
-map), also while shadowed writes follow one another in every hclk cycle.
+release counters that takes the counter macro's read port first.
+
+At FLOWS = 256 the table holds for a REFILL_PERIOD of 134 or more. With a
+shorter period an access that follows a FILL can wait for two refill sweeps,
+and a bucket read or write then takes up to 45 wait states and a FILL up to
+66, one more right behind the FILL. At FLOWS = 240 and below the table holds
+at every period.
+
+A write to a shadowed register completes at once, and the core uses the new
+settings within the time that the Cloverleaf-RRP interface gives (section
+Register map), also while shadowed writes follow one another in every hclk
+cycle.
 
 Resets and sequencing
 ---------------------

@@ -514,6 +514,24 @@ carries), bucket reads 8 to 19, bucket writes 9 to 19 and FILL 18 to 27 at
 FLOWS = 128, and the FLOWS = 256 bench saw bucket reads 8 to 31 and FILL 28
 to 42.
 
+At FLOWS = 256 the table holds for a REFILL_PERIOD of 134 or more. A FILL runs
+to its last word, so a tick that comes in its first cycles starts its sweep up
+to FLOWS/4 cycles late, right after the FILL. A tick that becomes pending by
+the time that sweep's pipeline has drained, FLOWS/4 + 5 cycles after the sweep
+started, goes ahead of a waiting access once more, and an access that follows
+the FILL waits for two sweeps. This needs a period of at most FLOWS/2 + 5
+cycles, which is 133 at FLOWS = 256, and the floor of 128 rules it out at
+FLOWS = 240 and below. The access then starts at most 2 x FLOWS/4 + 10 = 138
+clk cycles after the cycle of the FILL's acknowledge. It acknowledges 3 cycles
+later as a bucket read or write and FLOWS/4 + 1 = 65 cycles later as a FILL,
+so its acknowledge follows the FILL's by at most 141 or 203 clk cycles (47.0
+or 67.7 hclk cycles). Both take the same way back, so the AHB side sees the
+access answered at most 47 or 68 hclk edges after the FILL. An access whose
+address phase comes right behind the FILL, at the edge that ends the FILL's
+data phase, therefore waits at most 46 hclk cycles as a bucket read or write
+and 67 as a FILL. After an idle cycle these are 45 and 66, which are the
+figures of the TOKENS to ALLOW and FILL rows at REFILL_PERIOD 128 to 133.
+
 Time base
 ~~~~~~~~~
 
