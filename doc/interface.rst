@@ -306,7 +306,7 @@ address                 name           access  reset        fields
 The shadowed settings are copied to the core by a request and acknowledge
 handshake after each write, and again after each end of rst_n. A write to a
 shadowed register completes on the AHB side at once. The core uses the new
-value within 20 clk cycles of the hclk edge that ends the write's data phase,
+value within 25 clk cycles of the hclk edge that ends the write's data phase,
 also when other shadowed writes follow it in every cycle. A core-side access
 holds ``ahb_hreadyout`` low until the core has answered.
 

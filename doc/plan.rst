@@ -456,12 +456,19 @@ nominal clocks, so the core has the new values 11 to 12 clk cycles after W. A
 set that finds the other channel still waiting for its acknowledge leaves 3
 hclk edges after that channel's request, since the acknowledge crosses back in
 2 edges and the channel starts at the next. When that request rose at W+1 or
-W+2, the core has the values 14 to 15 or 17 to 18 clk cycles after W, and 20
-at the phase where a clk edge falls on an hclk edge, which is the limit of the
-interface. ``make settings-delay`` checks every write of 4,000 with random
-gaps against it. These figures come from simulation, in which a synchronizer
-never resolves late. At the phase where the edges meet, a late resolution in
-hardware can add one clk cycle.
+W+2, the core has the values 14 to 15 or 17 to 18 clk cycles after W.
+
+The interface's 25 clk cycles allow for every synchronizer on this path
+resolving one cycle late. The slowest case is a set written at W behind one
+whose request rose at W+2. A request then reaches the core and is taken 3 to 4
+clk cycles after it rises, so the earlier set is taken just after W+3. Its
+acknowledge is sampled at W+4 and seen on the AHB side only after W+6. The
+later set's request rises at W+7, 21 clk cycles after W, and the core takes it
+at most 4 clk cycles later, 25 clk cycles after W. The later set's own channel
+is free by then, since its previous request fell at W+2 at the latest and that
+acknowledge falls back along the same path. In simulation, where a
+synchronizer never resolves late, ``make settings-delay`` reads 11 to 20 clk
+cycles over 4,000 writes with random gaps and checks each against 20.
 
 The wait states of a core-side access add up from four parts. The request
 rises 3 hclk edges after the address phase (4 for a bucket write). It crosses
@@ -1217,14 +1224,14 @@ Changes after freeze:
   before), on stage 1's group age, which the change does not touch.
 * Commit d39f619, for a failing test (bench run ``ahb``, with PORT_MAP and
   then CTRL written ahead of 30 back-to-back shadowed writes): every cycle
-  with a shadowed write had taken the staged set again and cleared its
-  settled flag, so no set left while such writes followed in consecutive
-  hclk cycles, and the core took the settings about 12 clk cycles after the
-  last write of the run instead of within 20 of the first. ``rrp_regs`` now
-  copies the shadowed registers through two registers one edge apart, and a
-  channel sends the second (section Registers). The cuts at ``hresetn`` stay
-  as they were, and ``make settings-cut`` still passes. Synthesis gives the
-  AHB block 77 registers more (808) and the top's own logic 53,110 cells
-  (53,162 before), since the rest of the top maps a little differently. Its
-  estimate still meets the clock, with 3 ps to spare (7 before) on a counter
-  path that the change does not touch.
+  with a shadowed write had taken the staged set again and cleared its settled
+  flag, so no set left while such writes followed in consecutive hclk cycles,
+  and the core took the settings about 12 clk cycles after the last write of
+  the run instead of a fixed time after the first. ``rrp_regs`` now copies the
+  shadowed registers through two registers one edge apart, and a channel sends
+  the second (section Registers). The cuts at ``hresetn`` stay as they were,
+  and ``make settings-cut`` still passes. Synthesis gives the AHB block 77
+  registers more (808) and the top's own logic 53,110 cells (53,162 before),
+  since the rest of the top maps a little differently. Its estimate still
+  meets the clock, with 3 ps to spare (7 before) on a counter path that the
+  change does not touch.

@@ -1,11 +1,11 @@
 Settings behind back-to-back shadowed writes
 ============================================
 
-The interface gives the core the new value of a shadowed register within 20
-clk cycles of the write. With shadowed writes in consecutive hclk cycles the
-AHB block held every set back: each such write took the staged set again and
-cleared its settled flag, and a set leaves only once settled. The core then
-took the settings about 12 clk cycles after the last write of the run,
+The interface then gave the core the new value of a shadowed register within
+20 clk cycles of the write. With shadowed writes in consecutive hclk cycles
+the AHB block held every set back: each such write took the staged set again
+and cleared its settled flag, and a set leaves only once settled. The core
+then took the settings about 12 clk cycles after the last write of the run,
 however long the run was.
 
 The bench's ``ahb`` run now has slice 2 send flow 0x2C in every cycle, moves
@@ -45,6 +45,6 @@ What was not checked
 
 The worst delay, 20 clk cycles, comes where a clk edge falls on an hclk
 edge, which simulation resolves one way. A synchronizer that resolves late
-at that phase can add a clk cycle in silicon, so the interface's 20 cycles
-are met with no margin at that phase. The old RTL reached 20 there too, with
-no back-to-back writes.
+at that phase can add a clk cycle in silicon, so the 20 cycles that the
+interface then gave were met with no margin at that phase. The old RTL
+reached 20 there too, with no back-to-back writes.
