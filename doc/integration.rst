@@ -269,7 +269,10 @@ ERROR response                                  1               1
 
 A bucket read or FILL right behind another core-side access can take one
 wait state more, and a COUNT read one clk cycle more for each carry of the
-release counters that takes the counter macro's read port first.
+release counters that takes the counter macro's read port first. The figures
+take every synchronizer as resolving at its first edge. A late resolution in
+silicon can add up to 2 wait states to a core-side access, and up to 4 to one
+right behind another.
 
 At FLOWS = 256 the table holds for a REFILL_PERIOD of 134 or more. With a
 shorter period an access that follows a FILL can wait for two refill sweeps,

@@ -497,6 +497,14 @@ A counter read also waits one clk cycle for each carry of the counters' low
 bits that takes the counter macro's read port before it. The figures below
 leave such carries out.
 
+The figures also take every synchronizer as resolving at its first edge, as
+simulation does. A request that the core takes one clk edge late moves the
+answer by one clk cycle, which can cost one hclk edge, and an acknowledge
+taken one hclk edge late costs one more, so a late resolution adds at most 2
+wait states. Right behind another core-side access the previous handshake's
+return to zero crosses both ways too and can end 2 hclk edges later, so such
+an access can take up to 4 wait states more.
+
 The wait states of a word access, in hclk cycles, are these.
 
 ==============================================  ==============  ==============
